@@ -1,0 +1,257 @@
+Implementation plan
+===================
+
+Rameswaram-ENC is the entropy encoder of a compression offload engine. Two
+levels are hardened in ASAP7: ``slice`` (module ``enc_slice``) and ``engine``
+(module ``enc_engine``), which holds eight slices and the logic between them.
+The core clock is 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. Ports and registers
+are in :doc:`interface`, the coding rules in :doc:`coding`.
+
+Targets
+-------
+
+============================  =====================================================
+Item                          Target
+============================  =====================================================
+Core clock                    943 ps at SS, 0.63 V, 100 C, 5% OCV
+AXI4-Lite clock               1,886 ps, core clock divided by two, synchronous
+Scan shift                    10 ns on ``scan_clk``
+Uncertainty                   setup 28 ps, hold 8 ps
+I/O budgets                   literal stream 425 ps, encoded stream 380 ps, AXI4-Lite 940 ps
+Throughput                    at most 512 core cycles per block over eight slices
+Vt                            SLVT at most 25% of cells
+Utilization                   54% at the start in each slice
+Channels                      at most 10 um between slices
+Layers                        slice M1 to M6, engine signals M1 to M7, M8 and M9 power only
+Static IR drop                3% at 1.25 times full load: engine 1.8%, slice 0.6% at full load
+Idle power                    standard cells at most 15% of full load
+Two slices busy               standard cells at most 38% of full load
+Clock gating                  at least 92% of flops behind clock gates, per level
+SRAM enables                  none asserted in an idle slice
+Scan                          chains of 360 to 400 flops, within 10% of each other
+============================  =====================================================
+
+Throughput
+----------
+
+Each lane counts one byte a cycle, so a slice with two lanes counts a
+4,096-byte block in 2,048 cycles. The code builder then takes at most 2,000
+cycles, while the lanes encode the previous block alongside the next count. A
+slice therefore finishes a block every 2,048 + 2,000 = 4,048 cycles at most,
+and eight slices give one block every 506 cycles, under the 512-cycle target
+(8.48 GB/s at 1.06 GHz). A frame of at most 281 words takes 281 cycles on the
+output link plus the credit round trip, so the merger is not the limit.
+
+Slice
+-----
+
+=================  ==============================================================  ==========================
+Unit               Function                                                        Memories (LANES = 2)
+=================  ==============================================================  ==========================
+``enc_link_in``    registers the input link, writes words into a free input slot
+``enc_input_buffer``  two block slots striped over four SRAMs, arbitrated reads      4 x ``fakeram_256x64``
+``enc_count_feed``    reads a lane's segment and feeds its histogram, per lane
+``enc_histogram``  256 16-bit counts per lane, read-modify-write with forwarding   ``fakeregfile_64x64`` per lane
+``enc_builder``    code lengths, frequencies, reciprocals, prices, table writes    works in the histogram files
+``enc_lane``       Huffman or four interleaved rANS states, per lane               ``fakeram_256x64`` code table per lane
+``enc_packer``     merges up to two bytes per lane per cycle into the output slot  2 x ``fakeram_256x64`` per lane
+``enc_table_copy`` packs a block's table header into an idle output slot
+``enc_link_out``   frame header, table, lane streams, raw lanes, 128-bit output
+``enc_slice_ctrl`` block phases, slot bookkeeping, clock and SRAM enables
+=================  ==============================================================  ==========================
+
+With ``LANES`` at 1 the slice keeps two histogram files, because the builder
+needs both as working store. The SRAM count is 4 + 4 ``LANES`` + max(2,
+``LANES``), 12 at two lanes, 96 in the engine.
+
+Block phases
+~~~~~~~~~~~~
+
+A block passes through fill, count, build, encode and drain. The input buffer
+has two slots and the output buffer of each lane has two slots, so a slice
+holds at most two blocks. The phases of consecutive blocks overlap as follows.
+
+1. Fill of block ``b`` goes into a free input slot as soon as the engine sends
+   it.
+2. Count of ``b`` starts when ``b`` is filled and the builder has finished
+   block ``b-1``, which clears the histograms.
+3. Build of ``b`` starts when its count ends. Its table writes wait until the
+   lanes have finished encoding ``b-1`` and the table of ``b-1`` has been copied.
+4. Encode of ``b`` starts when its build ends and the table of frame ``b-1``,
+   which sits in the output slot that ``b`` will use, has been sent.
+5. Once encode of ``b`` ends, its table is copied from the lane 0 code table
+   into the other output slot, and the frame is drained after frame ``b-1``.
+6. The input slot of ``b`` is freed when its last frame word has left, because
+   raw lanes are read from it.
+
+Raw and single-symbol blocks skip encode and copy.
+
+Memories
+~~~~~~~~
+
+The project's own models of ``fakeram_256x64`` and ``fakeregfile_64x64``
+(``models/``) have the pins of the kit's LEF. A write overwrites the word (the
+register file applies ``wmask_in`` bit by bit). ``rd_out`` and ``rdata_out``
+change only on a read, one clock after it, and keep their value otherwise. A
+read of the register file's word being written on the same edge returns the
+old word. A read of the single-port SRAM happens only with ``ce_in`` high and
+``we_in`` low.
+
+In the input buffer, byte ``i`` of the block in slot ``s`` lies in 64-bit word
+``w = i >> 3``, byte lane ``i & 7``. The word is in SRAM ``w & 3`` at row
+``{s, w >> 2}``. A 16-byte input word ``k`` is 64-bit words ``2k`` and ``2k+1``,
+so an incoming word writes two SRAMs and the other two stay free for reads.
+Writes from the link have priority, then the raw drain, then the lanes'
+encoders, then the counters.
+
+In a lane's output buffer, 64-bit word ``w`` of slot ``s`` is in SRAM ``w & 1``
+at row ``{s, w >> 1}``, so 16-byte word ``k`` is row ``{s, k}`` of both SRAMs.
+Huffman streams are written upward from byte 0 of the slot and rANS streams
+downward from byte 2,047. The table copy writes the packed table header from
+byte 0 of lane 0's other slot.
+
+The code table of each lane holds one word per symbol, written by the builder
+and read by the lane and by the table copy.
+
+=======  ==================================
+Bits     Code table field
+=======  ==================================
+10:0     Huffman code, right aligned
+14:11    Huffman length, 0 when absent
+26:15    rANS frequency ``f``
+38:27    rANS cumulative frequency ``cum``
+63:39    reciprocal ``rcp``
+=======  ==================================
+
+Histogram
+~~~~~~~~~
+
+Each lane's counts are 16-bit fields, four to a word: byte value ``v`` is field
+``v & 3`` of word ``v >> 2``. An update reads the word, increments the field
+behind the registered read data, and writes it back with ``wmask_in`` selecting
+the field, over three cycles. Each read is compared with every update still in
+flight, and the newest count is forwarded, so repeats at distances one to three
+are counted correctly.
+
+Code builder
+~~~~~~~~~~~~
+
+The builder works in the histogram register files after reading them out, and
+in its own registers. It never uses a code table as working store. The budget
+below is for ``n = 256`` present symbols, the worst case.
+
+==  ======================================================================  ======
+#   Step                                                                    Cycles
+==  ======================================================================  ======
+1   Read both files, sum the counts into file 0, clear file 1; find ``n``,
+    the largest count and a single symbol                                   70
+2   Count of counts: for each count 1 to 127, the number of symbols with
+    that count, read-modify-write into file 1; counts of 128 and more go to
+    a 32-entry sorted register list                                         260
+3   Compact the count-of-counts table in place into runs (value,
+    multiplicity) and append the sorted large counts, giving the sorted
+    leaf weights in at most 122 entries                                     110
+4   Package-merge: eleven level stages in a pipeline, each with its own
+    leaf reader, stop after ``2n - 2`` items at level 1, giving ``a[j]``
+    and the threshold leaf of each level                                    800
+5   Pass A over the symbols: lengths from the thresholds, the count of each
+    length, the sum of the unadjusted frequencies                           260
+6   Pass B over the symbols: lengths again, canonical codes, frequencies
+    with the deficit, cumulative frequencies, reciprocals from a pipelined
+    divider, prices, table writes, clearing file 0                          300
+7   Choose the coder                                                          4
+    Total                                                                  1,804
+==  ======================================================================  ======
+
+Step 6 also waits for the lanes to finish the previous block and for its table
+copy. Both end about 300 cycles into the build at full rate, well before step 6.
+The bench reports the longest build that it sees through the ``BUILD_MAX``
+register.
+
+Lane
+~~~~
+
+A Huffman lane looks up one symbol a cycle and appends up to 11 bits. Its bit
+pointer is the only one-cycle loop. An rANS lane runs four states in turn, so
+each state's update (renormalization, the 24 by 25-bit reciprocal multiply,
+the remainder and the cumulative add) has four cycles. A lane emits at most two
+bytes a cycle into its packer.
+
+Engine
+------
+
+==================  ==============================================================
+Unit                Function
+==================  ==============================================================
+``enc_axil_port``   AXI4-Lite handshakes in the ``axil_clk`` domain
+``enc_regs``        control and counters in the core domain
+``enc_dispatch``    cuts the literal stream into blocks and deals them over the enabled slices on a 128-bit bus along the spine, with slot credits per slice and a record of the deal order
+``enc_merge``       follows the deal order, grants word credits to one slice at a time, collects words from an OR-reduced 128-bit bus and packs two per beat
+``enc_slice_gate``  one clock gate per slice at the clock root, its enable a flop beside it
+``enc_reset_sync``  one synchronizer per reset with asynchronous assertion and two ordinary flops after it
+==================  ==============================================================
+
+The dispatcher raises a slice's clock enable at least four cycles before the
+block's first word reaches it. A slice gate is held open from the core reset
+until the slice reports idle, and otherwise closes only when the slice is idle
+and its output register empty. Every gate inside a slice is open while the
+slice's reset is applied.
+
+Floorplan
+---------
+
+The slice is taller than it is wide: four SRAMs and their gaps take about 175
+um, so the input buffer stands as a column of four SRAMs on the west edge,
+pins facing east (MY), and the output buffers as a column of four on the east
+edge, pins facing west (R0). The two code tables stand back to back at the
+north edge between the columns, with the two histogram files beside them. The
+builder lies under the north macros, the lanes and packers in the middle, and
+the link registers along the south edge, which faces the spine. Every SRAM pin
+edge faces a channel at least 8 um wide, and macros sit flush with the core
+edge. The outline follows from the first scan netlist at 54% utilization and
+is given in :doc:`integration`.
+
+The engine places the slices in two rows of four. The north row is in R0 and
+the south row in MX, so every port edge faces the central spine. Channels
+between slices, and between a slice and the die edge, are at most 10 um wide.
+The spine holds the engine's logic. Both 256-bit streams lie on the south
+edge, from west to east: ``s_lit_tdata[0]`` to ``[255]``, ``s_lit_tkeep``,
+``s_lit_tlast``, ``s_lit_tvalid``, ``s_lit_tready``, then the same for
+``m_enc_``. AXI4-Lite, clocks, resets and test ports enter on the west edge.
+
+Clocks
+------
+
+``clk`` enters on the west edge and runs to the middle of the spine, where the
+eight slice gates and the engine's own gated branches sit. Each slice's clock
+pin is at the middle of its port edge. In the slice, the SRAM clock pins hang
+on the register tree. ``axil_clk`` is balanced to the core tree's insertion
+delay. ``scan_clk`` drives both clock ports in shift mode, and ``scan_en``
+opens every clock gate.
+
+Power
+-----
+
+There is one supply. The slice grid has M1 and M2 rails and M5 and M6 straps,
+the M5 straps crossing the SRAMs' M4 supply pins, and its supply pins on M6.
+The engine adds M7 straps joining the slices' M6 pins and an M8 and M9 mesh.
+The bumps lie on a 50 um array with VDD and VSS in alternate columns, an M9
+strap of the column's rail under each column, and one source point per bump.
+Of the 2.4% allowed at full load, the engine takes 1.8% and the slice 0.6%.
+
+Scan
+----
+
+Scan is full, with muxed scan flops. Flops use synchronous resets, apart from
+the reset synchronizers, because no ASAP7 scan flop has a reset. Every chain
+holds 360 to 400 flops. Chains are stitched by location after global
+placement, and no chain ends on a synchronizer's first stage.
+
+Timing
+------
+
+Timing is closed at SS with 5% OCV. The SRAM views are typical only, so their
+arcs are derated by 10% and every SRAM output is registered before further
+logic. Slice ports are registered on both sides and each side gets half the
+period. The critical loops are the histogram read-modify-write, the rANS state
+update, the Huffman bit pointer and the packer's byte count to buffer address.
