@@ -1,0 +1,15 @@
+module enc_clock_gate (
+  input  clk,
+  input  enable,
+  input  scan_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule
