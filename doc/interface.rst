@@ -135,7 +135,7 @@ Offset   Name                Type  Reset        Fields
 0x034    ``FRAMES_HUFFMAN``  RO    0            frames with coder 1
 0x038    ``FRAMES_RANS``     RO    0            frames with coder 2
 0x03c    ``FRAMES_SINGLE``   RO    0            frames with coder 3
-0x040    ``BUILD_MAX``       RO    0            11:0 longest code build in core cycles
+0x040    ``BUILD_MAX``       RO    0            11:0 longest code build in core cycles, waits excluded
 =======  ==================  ====  ===========  ===============================================
 
 ``STATUS`` bit 8 is high when every slice is idle and no block or frame is in
@@ -144,7 +144,9 @@ flow control, that is once every slice has reported idle after the core
 reset. The four coder counters count when a slice decides its coder, so
 their sum can lead ``FRAMES_OUT`` by the frames still in the engine.
 ``BUILD_MAX`` holds the longest build reported by any slice, and
-``COUNT_CLEAR`` clears it too. A clear and a count in the same cycle leave the
+``COUNT_CLEAR`` clears it too. A build's cycles leave out the time that it
+waits for the lanes to finish the previous block, so the figure is the
+builder's own work and does not depend on traffic. A clear and a count in the same cycle leave the
 counter at zero.
 
 Reset behaviour
@@ -209,7 +211,7 @@ Port                    Dir   Function
 ``sts_idle``            out   no block held in any phase and nothing left to send
 ``sts_coder_valid``     out   one-cycle pulse when the coder of a block is chosen
 ``sts_coder[1:0]``      out   that coder, as in the frame header
-``sts_build[11:0]``     out   cycles that the build took, with ``sts_coder_valid``
+``sts_build[11:0]``     out   cycles that the build took, without any wait for the code tables, with ``sts_coder_valid``
 ``scan_en``             in    shift enable
 ``test_mode``           in    test mode
 ``scan_in[C-1:0]``      in    chain inputs

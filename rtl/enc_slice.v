@@ -240,6 +240,7 @@ module enc_slice #(
   ) u_builder (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (build_start),
     .block_len   (build_len),
     .mode        (build_mode),

@@ -1,0 +1,99 @@
+module enc_build_frequency #(
+  parameter SIDE = 1
+) (
+  input             clk,
+  input             rst_n,
+  input      [12:0] block_len,
+  input             in_valid,
+  input      [11:0] in_count,
+  input  [SIDE-1:0] in_side,
+  output            out_valid,
+  output     [11:0] out_frequency,
+  output     [11:0] out_count,
+  output [SIDE-1:0] out_side
+);
+
+  // floor(count * 4096 / N), two quotient bits a stage, count below N
+  localparam STAGES = 6;
+
+  wire [STAGES:0]            valid;
+  wire [STAGES*12-1:0]       remainder;
+  wire [STAGES*(STAGES+1)-1:0] quotient;
+  wire [(STAGES+1)*12-1:0]   count;
+  wire [(STAGES+1)*SIDE-1:0] side;
+
+  assign valid[0] = in_valid;
+  assign remainder[11:0] = in_count;
+  assign count[11:0] = in_count;
+  assign side[SIDE-1:0] = in_side;
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < STAGES; stage = stage + 1) begin : gen_stage
+      // both quotient bits at once, from 4r + b against d, 2d and 3d.
+      // A difference that is used is below 4096, so its top bits are left unread.
+      // verilator lint_off UNUSEDSIGNAL
+      wire [14:0] widened = {1'b0, remainder[stage*12 +: 12], 2'b00};
+      wire [14:0] less_one = widened - {2'b0, block_len};
+      wire [14:0] less_two = widened - {1'b0, block_len, 1'b0};
+      wire [14:0] less_three = widened - {2'b0, block_len} - {1'b0, block_len, 1'b0};
+      // verilator lint_on UNUSEDSIGNAL
+      wire        fits_one = ~less_one[14];
+      wire        fits_two = ~less_two[14];
+      wire        fits_three = ~less_three[14];
+      wire        bit_high = fits_two;
+      wire        bit_low = fits_three | (fits_one & ~fits_two);
+
+      reg               valid_q;
+      reg  [2*stage+1:0] quotient_q;
+      reg  [11:0]       count_q;
+      reg  [SIDE-1:0]   side_q;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          valid_q <= 1'b0;
+        else
+          valid_q <= valid[stage];
+      end
+
+      always @(posedge clk) begin
+        count_q <= count[stage*12 +: 12];
+        side_q <= side[stage*SIDE +: SIDE];
+      end
+
+      if (stage == 0) begin : gen_first
+        always @(posedge clk)
+          quotient_q <= {bit_high, bit_low};
+      end else begin : gen_next
+        always @(posedge clk)
+          quotient_q <= {quotient[(stage-1)*stage +: 2*stage], bit_high, bit_low};
+      end
+
+      if (stage < STAGES - 1) begin : gen_remainder
+        reg  [11:0] remainder_q;
+        always @(posedge clk) begin
+          if (fits_three)
+            remainder_q <= less_three[11:0];
+          else if (fits_two)
+            remainder_q <= less_two[11:0];
+          else if (fits_one)
+            remainder_q <= less_one[11:0];
+          else
+            remainder_q <= widened[11:0];
+        end
+        assign remainder[(stage+1)*12 +: 12] = remainder_q;
+      end
+
+      assign valid[stage+1] = valid_q;
+      assign quotient[stage*(stage+1) +: 2*stage+2] = quotient_q;
+      assign count[(stage+1)*12 +: 12] = count_q;
+      assign side[(stage+1)*SIDE +: SIDE] = side_q;
+    end
+  endgenerate
+
+  assign out_valid = valid[STAGES];
+  assign out_frequency = quotient[(STAGES-1)*STAGES +: 12];
+  assign out_count = count[STAGES*12 +: 12];
+  assign out_side = side[STAGES*SIDE +: SIDE];
+
+endmodule
