@@ -321,13 +321,21 @@ module enc_slice_ctrl #(
     end
   end
 
+  always @(posedge gclk) begin
+    if (!rst_n) begin
+      sts_coder <= 2'd0;
+      sts_build <= 12'd0;
+    end else if (front_state == FRONT_BUILD && build_done) begin
+      sts_coder <= build_coder;
+      sts_build <= build_cycles;
+    end
+  end
+
   // command fields, held until the next command of the same kind
   always @(posedge gclk) begin
     if (front_state == FRONT_BUILD && build_done) begin
       slot_coder[count_pointer] <= build_coder;
       slot_symbol[count_pointer] <= build_symbol;
-      sts_coder <= build_coder;
-      sts_build <= build_cycles;
     end
     if (encode_go) begin
       enc_in_slot <= encode_pointer;
