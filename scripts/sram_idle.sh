@@ -1,0 +1,41 @@
+#!/bin/sh
+# usage: scripts/sram_idle.sh [two-state|four-state] [RTL_DIR]
+set -e
+cd "$(dirname "$0")/.."
+simulator=${1:-two-state}
+rtl=${2:-rtl}
+out=build/checks/sram_idle_$simulator
+mkdir -p "$out"
+
+for file in $(python3 scripts/design_list.py designs/engine.json files); do
+  echo "$rtl/${file#rtl/}"
+done > "$out/files.f"
+echo models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v \
+  tb/checks/enc_sram_idle_tb.sv | tr ' ' '\n' >> "$out/files.f"
+
+status=0
+case $simulator in
+  two-state)
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --top-module enc_sram_idle_tb \
+      -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1 \
+      || { tail -20 "$out/build.log"; exit 1; }
+    "$out/obj/Venc_sram_idle_tb" > "$out/sim.log" 2>&1 || status=$?
+    ;;
+  four-state)
+    tools/four_state_sim.sh "$out/files.f" enc_sram_idle_tb "$out/sim.log" || status=$?
+    ;;
+  *)
+    echo "unknown simulator $simulator"
+    exit 2
+    ;;
+esac
+
+grep -E '^(FAIL|engine|slice|idle)' "$out/sim.log" | head -40 || true
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -1)
+if [ -z "$summary" ]; then
+  tail -20 "$out/sim.log"
+  echo "no summary in $out/sim.log"
+  exit 1
+fi
+echo "$summary"
+[ "$status" -eq 0 ] && [ "${summary#* passed, }" = "0 failed" ]
