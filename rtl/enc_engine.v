@@ -1,7 +1,7 @@
 module enc_engine #(
   parameter LANES = 2,
-  parameter SCAN_CHAINS = 14,
-  parameter ENGINE_CHAINS = 12
+  parameter SCAN_CHAINS = 30,
+  parameter ENGINE_CHAINS = 13
 ) (
   input                                    clk,
   input                                    axil_clk,

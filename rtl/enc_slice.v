@@ -1,6 +1,6 @@
 module enc_slice #(
   parameter LANES = 2,
-  parameter SCAN_CHAINS = 14
+  parameter SCAN_CHAINS = 30
 ) (
   input                    clk,
   input                    rst_n,

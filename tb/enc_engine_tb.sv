@@ -308,7 +308,7 @@ module enc_engine_tb;
 
   import enc_tb_pkg::*;
 
-  localparam int SCAN_WIDTH = 8 * 14 + 12;
+  localparam int SCAN_WIDTH = 8 * 30 + 13;
   localparam int MAX_BYTES = 1 << 18;
   localparam int MAX_BLOCKS = 512;
   localparam int MAX_WORDS = 1 << 15;

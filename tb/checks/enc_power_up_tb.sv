@@ -2,7 +2,7 @@
 
 module enc_power_up_tb;
 
-  localparam int SCAN_WIDTH = 8 * 14 + 12;
+  localparam int SCAN_WIDTH = 8 * 30 + 13;
   localparam int RESET_CYCLES = 24;
   localparam int OPEN_LIMIT = 2000;
   localparam int WATCH_CYCLES = 200;

@@ -2,7 +2,7 @@
 
 module enc_sram_idle_tb;
 
-  localparam int SCAN_WIDTH = 8 * 14 + 12;
+  localparam int SCAN_WIDTH = 8 * 30 + 13;
   localparam int RESET_CYCLES = 24;
   localparam int IDLE_CYCLES = 5000;
   localparam int AFTER_CYCLES = 2000;

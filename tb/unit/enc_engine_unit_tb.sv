@@ -4,7 +4,7 @@
 // raw frames, or a header alone for a block of one symbol
 module enc_slice #(
   parameter LANES = 2,
-  parameter SCAN_CHAINS = 14
+  parameter SCAN_CHAINS = 30
 ) (
   input                        clk,
   input                        rst_n,
@@ -260,8 +260,8 @@ endmodule
 
 module enc_engine_unit_tb;
 
-  localparam SCAN_CHAINS = 14;
-  localparam ENGINE_CHAINS = 12;
+  localparam SCAN_CHAINS = 30;
+  localparam ENGINE_CHAINS = 13;
   localparam CHAINS = 8 * SCAN_CHAINS + ENGINE_CHAINS;
 
   logic clk = 1'b0;
