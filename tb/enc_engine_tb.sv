@@ -1532,6 +1532,8 @@ module enc_engine_tb;
     check_counters(what);
     read_register(ADDRESS_BUILD_MAX, value);
     $display("%s: longest build %0d cycles", what, value);
+    if (value > BUILD_LIMIT)
+      fail($sformatf("%s: longest build %0d cycles, limit %0d", what, value, BUILD_LIMIT));
   endtask
 
   function automatic int count_cases_from(string name);
