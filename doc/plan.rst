@@ -39,7 +39,8 @@ Each lane counts one byte a cycle, so a slice with two lanes counts a
 cycles, while the lanes encode the previous block alongside the next count. A
 slice therefore finishes a block every 2,048 + 2,000 = 4,048 cycles at most,
 and eight slices give one block every 506 cycles, under the 512-cycle target
-(8.48 GB/s at 1.06 GHz). A frame of at most 281 words takes 281 cycles on the
+(8.48 GB/s at 1.06 GHz). With one lane the count alone takes 4,096 cycles,
+which misses the target whatever the builder does, so one lane is ruled out. A frame of at most 281 words takes 281 cycles on the
 output link plus the credit round trip, so the merger is not the limit.
 
 Slice
@@ -137,36 +138,40 @@ Code builder
 ~~~~~~~~~~~~
 
 The builder works in the histogram register files after reading them out, and
-in its own registers. It never uses a code table as working store. The budget
-below is for ``n = 256`` present symbols, the worst case.
+in its own registers. It never uses a code table as working store. The table
+gives each step's budget and the cycles measured by the builder's unit bench
+for ``n = 256`` present symbols.
 
-==  ======================================================================  ======
-#   Step                                                                    Cycles
-==  ======================================================================  ======
-1   Read both files, sum the counts into file 0, clear file 1; find ``n``,
-    the largest count and a single symbol                                   70
-2   Count of counts: for each count 1 to 127, the number of symbols with
-    that count, read-modify-write into file 1; counts of 128 and more go to
-    a 32-entry sorted register list                                         260
-3   Compact the count-of-counts table in place into runs (value,
-    multiplicity) and append the sorted large counts, giving the sorted
-    leaf weights in at most 122 entries                                     110
-4   Package-merge: eleven level stages in a pipeline, each with its own
-    leaf reader, stop after ``2n - 2`` items at level 1, giving ``a[j]``
-    and the threshold leaf of each level                                    800
-5   Pass A over the symbols: lengths from the thresholds, the count of each
-    length, the sum of the unadjusted frequencies                           260
-6   Pass B over the symbols: lengths again, canonical codes, frequencies
-    with the deficit, cumulative frequencies, reciprocals from a pipelined
-    divider, prices, table writes, clearing file 0                          300
-7   Choose the coder                                                          4
-    Total                                                                  1,804
-==  ======================================================================  ======
+==  ======================================================================  ======  ==========
+#   Step                                                                    Budget  Measured
+==  ======================================================================  ======  ==========
+1   Read every file, sum the counts into file 0, clear file 1                  70      68
+2   Count of counts: for each count 1 to 255, the number of symbols with
+    that count, read-modify-write into file 1; counts of 256 and more go to
+    a 16-entry sorted register list. The unadjusted frequencies and their
+    sum come out of the same pass                                             270     267
+3   Compact the count-of-counts table in place into 16-bit runs (value,
+    multiplicity) and append the large counts: the sorted leaf weights        110      74
+4   Package-merge on runs of equal weight: eleven level stages in a
+    pipeline, each with a two-entry queue and its own leaf reader sharing
+    file 1's read port; each run carries the leaf counts of the levels
+    below it, so ``a[j]`` is read off at the end                              950     519 to 907
+5   Thresholds: one scan over the runs gives each level's threshold and
+    the count of each length                                                   80      37 to 72
+6   Table pass: lengths, canonical codes, frequencies with the deficit,
+    cumulative frequencies, reciprocals from a pipelined divider, prices,
+    table writes, clearing both files                                         300     282
+7   Choose the coder                                                            4       3
+    Total                                                                   1,784   1,745 (longest found)
+==  ======================================================================  ======  ==========
 
-Step 6 also waits for the lanes to finish the previous block and for its table
-copy. Both end about 300 cycles into the build at full rate, well before step 6.
-The bench reports the longest build that it sees through the ``BUILD_MAX``
-register.
+A plan that stopped the level pipeline after ``2n - 2`` items at level 1 and
+read each level's leaf count there gives wrong lengths, because the deeper
+levels run ahead of what the top level takes. Counting leaves per run removes
+that error. The package-merge time depends on the histogram, so the longest
+build (1,745 cycles) comes from a search over histograms and is not a bound.
+Step 6 waits for the lanes to finish the previous block and for its table
+copy. That wait is not part of the build time that ``BUILD_MAX`` reports.
 
 Lane
 ~~~~

@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. A second
+review of the plan added the R2 rows. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. The status of each test
+is kept in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - Package-merge over 256 symbols to 11 bits, one item a cycle in a
+       single-port code table, plus 256 reciprocals from a serial divider,
+       takes several times the 2,048-cycle build.
+     - The builder works in both histogram files and its own registers,
+       pipelines the eleven levels, and uses a pipelined divider. Each step
+       has a cycle budget in :doc:`plan`, 1,804 cycles in total.
+     - Bench run with all 256 symbols and the 11-bit limit binding, auto
+       mode; ``BUILD_MAX`` at most 2,000.
+   * - DR-2
+     - serious
+     - Build N+1 waited for the last symbol of encode N, giving 513.9 cycles
+       per block.
+     - Build starts when count ends; only its table writes wait for the
+       encode and table copy of the previous block.
+     - Full-load run, ``cycles_per_block`` at most 512.
+   * - DR-3
+     - serious
+     - Draining the table from the code table (256 cycles) before the lane
+       streams makes a frame take over 512 cycles on the merger.
+     - The table is packed into the idle output slot (at most 24 words), so a
+       frame takes at most 281 words. The merger moves to the next frame when
+       the last word arrives, with exact word credits, instead of granting
+       early: an early grant lets two slices drive the OR bus together when a
+       slice stalls. The round trip costs under 30 cycles a frame.
+     - Full-load run, ``cycles_per_block`` at most 512.
+   * - DR-4
+     - serious
+     - The slice clock gate closed before the slice's pipelined reset
+       arrived, so slices never saw a reset edge.
+     - Each slice gate is open from the core reset until the slice reports
+       idle, gates inside the slice are open during reset, and the literal
+       stream is not ready until every slice is idle.
+     - Four-state simulation from power-up; reset runs in every block phase
+       with a literal beat in the first cycle after release.
+   * - DR-5
+     - serious
+     - Repeated bytes at distance two read the count before the previous
+       update is written, so a count is lost.
+     - Every read is compared with every update in flight (distances one to
+       three) and the newest count is forwarded.
+     - Mixed run with repeats at distances one to four, on RTL and netlist.
+   * - DR-6
+     - serious
+     - The kit's register-file model has the wrong ports, and its SRAM model
+       ORs each write into the old word and gives X when disabled.
+     - Own models with the LEF's pins, plain overwrite, the write mask and a
+       stated read-during-write rule.
+     - Runs of more than 24 blocks reuse every slot, on RTL and netlist.
+   * - DR-7
+     - serious
+     - At 54% a square slice is too short for a column of four SRAMs, and
+       turning SRAMs to face south puts their supply pins parallel to M5.
+     - Upright SRAMs in a slice about 115 um by 185 um, four-SRAM columns on
+       the west and east edges, code tables at the north edge.
+     - Slice floorplan and placement, and the floorplan check script.
+   * - DR-8
+     - moderate
+     - A single-symbol block has no Huffman length and a rANS frequency of
+       4,096, which 12 bits store as 0.
+     - A short frame form carries the symbol and the length, in every mode.
+     - Mixed run: one-byte block, zero page and 4,095 to 1 in every mode.
+   * - DR-9
+     - moderate
+     - VDD and VSS bumps in a checkerboard put half the feed points on
+       straps of the other rail.
+     - VDD and VSS bumps alternate by column, with an M9 strap of that rail
+       under each column.
+     - Engine IR check with the written source list.
+   * - R2-1
+     - serious
+     - An asynchronously asserted reset reaches synchronous-reset flops at
+       any time, so an AXI4-Lite handshake can be half cleared and pass a
+       false request to the core.
+     - Each synchronizer is followed by two ordinary flops in the same
+       domain, so assertion and release both reach the logic on clock edges.
+     - Reset runs with a request in progress; the reset path is timed as a
+       synchronous path from the last flop.
+   * - R2-2
+     - serious
+     - With ready registered on both sides of the slice link, words sent
+       after ready falls are lost once the receiver's skid buffer is full.
+     - The input link uses whole-slot credits, so a block is sent only into
+       a free slot that takes a word every cycle; the output link uses word
+       credits. Neither link has per-word ready.
+     - Two-slice and one-slice runs with full blocks back to back, and the
+       back-pressure run.
+   * - R2-3
+     - serious
+     - A core reset alone loses an accepted AXI4-Lite request, so the
+       master waits for a response forever.
+     - Outstanding-request state stays in the AXI4-Lite domain; on a core
+       reset an accepted request completes with SLVERR and a valid response
+       is held until taken.
+     - Core reset run with a read and a write outstanding.

@@ -1,0 +1,90 @@
+Verification
+============
+
+The design is checked against :doc:`coding` and :doc:`interface` at three
+levels: a bit-exact reference model, unit benches for the larger units, and a
+self-checking engine bench written from the specification alone. The engine
+bench is the one that the sign-off command runs on the RTL and the netlists.
+
+Reference model
+---------------
+
+``model/enc_model.py`` encodes blocks into frames by the coding rules and
+decodes frames with a separate decoder. ``python3 model/enc_model.py
+--self-test`` runs 93,084 checks: round trips of structured and random blocks
+in every mode with one to three lanes, the reciprocal rule for every frequency,
+and package-merge lengths against an independent optimum under the 11-bit
+limit. It fails on copies with the reciprocal rounded down, the tie rule
+reversed, the deficit on the wrong symbol and the flush order reversed.
+``model/gen_cases.py`` writes the bench's case sets into ``tests/cases/``.
+
+=============  ======  =========  ===================================================
+Set            Blocks  Bytes      Content
+=============  ======  =========  ===================================================
+``workload``   48      196,608    random 4 KiB blocks, rANS forced (full load)
+``mixed``      40      80,332     single-symbol blocks and 4,095-to-1 splits in every
+                                  mode, the 11-bit limit binding over 256 symbols,
+                                  text, repeats at distances 1 to 4, short and odd
+                                  lengths, lanes sent raw, every forced coder
+``short``      32      1,135      small blocks for the reset and back-pressure runs
+=============  ======  =========  ===================================================
+
+Engine bench
+------------
+
+``tb/enc_engine_tb.sv`` decodes every frame with its own decoder, compares it
+with the model's frame word for word, and checks block order, the dispatch
+rule, the stream protocols and every AXI4-Lite response. Its runs are listed
+in ``tb/README.rst``.
+
+The figures below come from the Verilator build of the bench on the RTL at the
+commit named in ``runs/``.
+
+==================  ===========  ======================================
+Run                 Result       Figures
+==================  ===========  ======================================
+``workload``        pass         397.22 cycles per block (limit 512),
+                                 longest build 1,164 cycles
+``idle``            pass
+``two_slice``       pass
+``mixed``           pass         longest build 1,143 cycles
+``backpressure``    pass
+``mask_mode``       pass
+``reset_core``      pass
+``reset_axil``      pass
+``registers``       pass
+==================  ===========  ======================================
+
+Unit benches
+------------
+
+=================================  ==========================================================
+Bench                              What it checks
+=================================  ==========================================================
+``tb/unit/enc_builder_tb.sv``      every table word, the coder, the symbol and the build
+                                   time of 62 histograms against the model, longest build
+                                   1,745 cycles (limit 2,000)
+``tb/unit/enc_back_tb.sv``         every frame word of 40 blocks against the model at one,
+                                   two and three lanes, with random grant and credit rates
+``tb/unit/enc_histogram_tb.sv``    counts with repeats at distances 1 to 4 against a plain
+                                   count
+``tb/unit/enc_slice_tb.sv``        twelve blocks through one slice: frame lengths, header
+                                   fields, credits, idle and SRAM enables
+``tb/unit/enc_axil_unit_tb.sv``    AXI4-Lite port and registers, both resets alone
+``tb/unit/enc_engine_unit_tb.sv``  dispatch and merge with a behavioural slice
+=================================  ==========================================================
+
+Own checks
+----------
+
+The checks in ``scripts/`` cover targets that the sign-off command does not
+measure (see ``scripts/README.rst``). Each was seen to fail on a doctored
+copy.
+
+=============================  ============================================  ==============
+Check                          Target                                        Result
+=============================  ============================================  ==============
+``scripts/four_state.sh``      no control output unknown after power-up      65 passed
+``scripts/sram_idle.sh``       no SRAM enable asserted in an idle slice      229 passed
+``scripts/netlist_shares.py``  92% of flops gated, at most 25% SLVT          99.97%, 4.0%
+=============================  ============================================  ==============
