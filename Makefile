@@ -1,0 +1,138 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 3
+
+design_list = $(shell $(PYTHON) scripts/design_list.py designs/$(1).json $(2))
+SLICE_RTL := $(call design_list,slice,files)
+ENGINE_RTL := $(call design_list,engine,files)
+BENCH_FILES := $(call design_list,engine,bench.files)
+MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v
+
+# LANES overrides the slice parameter for trial synthesis, into a folder of its own
+ifeq ($(LANES),)
+SLICE_SYNTH_DIR = build/slice/synth
+else
+SLICE_SYNTH_DIR = build/synth/lanes$(LANES)
+endif
+ENGINE_SYNTH_DIR = build/engine/synth
+SLICE_NETLIST = $(SLICE_SYNTH_DIR)/enc_slice.v
+ENGINE_NETLIST = $(ENGINE_SYNTH_DIR)/enc_engine.v
+SLICE_SDC = $(SLICE_SYNTH_DIR)/enc_slice.sdc
+ENGINE_SDC = $(ENGINE_SYNTH_DIR)/enc_engine.sdc
+SLICE_CONSTRAINTS = constraints/slice_func.sdc
+ENGINE_CONSTRAINTS = constraints/engine_func.sdc
+
+include tools/synthesis.mk
+-include flow/flow.mk
+
+.PHONY: all rtl-lint model-check cases bench synth-slice synth-engine eqcheck-slice eqcheck-slice-placed \
+	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan ci signoff \
+	signoff-design-slice signoff-design-engine FORCE
+
+all: synth-slice synth-engine
+
+# a stamp changes only when the content of its files or words changes
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# lint
+rtl-lint: build/lint/pass
+build/lint/inputs.sum: FORCE
+	$(call stamp,$(ENGINE_RTL) $(MODELS) tools/synthesis.mk)
+build/lint/pass: build/lint/inputs.sum
+	verilator --lint-only -Wall --top-module enc_slice $(SLICE_RTL) $(MODELS) > build/lint/slice.log 2>&1 \
+		|| { cat build/lint/slice.log; exit 1; }
+	verilator --lint-only -Wall --top-module enc_engine $(ENGINE_RTL) $(MODELS) > build/lint/engine.log 2>&1 \
+		|| { cat build/lint/engine.log; exit 1; }
+	yosys -q -l build/lint/read_slang.log -p 'read_slang --top enc_engine $(ENGINE_RTL) $(MODELS); hierarchy -check' > /dev/null
+	$(call synth_lint,enc_engine,$(ENGINE_RTL)) > build/lint/synth.log 2>&1 || { cat build/lint/synth.log; exit 1; }
+	touch $@
+
+# reference model and test cases
+model-check: build/model/self_test.pass
+build/model/self_test.sum: FORCE
+	$(call stamp,$(wildcard model/*.py))
+build/model/self_test.pass: build/model/self_test.sum
+	$(PYTHON) model/enc_model.py --self-test > build/model/self_test.log 2>&1 || { tail -20 build/model/self_test.log; exit 1; }
+	touch $@
+
+cases: build/model/cases.pass
+build/model/cases.sum: FORCE
+	$(call stamp,$(wildcard model/*.py))
+build/model/cases.pass: build/model/cases.sum
+	$(PYTHON) model/gen_cases.py > build/model/cases.log 2>&1 || { tail -20 build/model/cases.log; exit 1; }
+	touch $@
+
+# testbench, every run
+bench: build/bench/pass
+build/bench/inputs.sum: FORCE
+	$(call stamp,$(ENGINE_RTL) $(MODELS) $(BENCH_FILES) $(wildcard tests/cases/*.hex) designs/engine.json scripts/run_bench.py)
+build/bench/pass: build/bench/inputs.sum
+	$(PYTHON) scripts/run_bench.py designs/engine.json --out build/bench --models $(MODELS) --threads $(THREADS)
+	touch $@
+
+# synthesis
+synth-slice: $(SLICE_NETLIST)
+$(SLICE_SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_CONSTRAINTS) $(SYNTH_INPUTS),LANES=$(LANES))
+$(SLICE_SDC): $(SLICE_NETLIST)
+$(SLICE_NETLIST): $(SLICE_SYNTH_DIR)/inputs.sum
+	$(call synthesize,enc_slice,$(SLICE_SYNTH_DIR),$(SLICE_CONSTRAINTS),$(SLICE_RTL),$(if $(LANES),-parameter LANES=$(LANES)))
+	cat $(SLICE_SYNTH_DIR)/counts.txt
+
+synth-engine: $(ENGINE_NETLIST)
+$(ENGINE_SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(ENGINE_RTL) $(ENGINE_CONSTRAINTS) $(SYNTH_INPUTS))
+$(ENGINE_SDC): $(ENGINE_NETLIST)
+$(ENGINE_NETLIST): $(ENGINE_SYNTH_DIR)/inputs.sum
+	$(call synthesize,enc_engine,$(ENGINE_SYNTH_DIR),$(ENGINE_CONSTRAINTS),$(ENGINE_RTL),-blackbox enc_slice)
+	cat $(ENGINE_SYNTH_DIR)/counts.txt
+
+# equivalence with the RTL
+eqcheck-slice: build/slice/eqcheck/synth.pass
+build/slice/eqcheck/synth.pass: $(SLICE_NETLIST) tools/equivalence.sh
+	$(call equivalence,build/slice/eqcheck/synth,enc_slice,$(SLICE_NETLIST),$(SLICE_SYNTH_DIR)/hints,,$(SLICE_RTL))
+	touch $@
+
+# the netlist of the global placement, with scan stitched and taps left out
+SLICE_PLACED_NETLIST = $(SLICE_RESULTS)/3_3_place_gp.v
+$(SLICE_PLACED_NETLIST): $(SLICE_RESULTS)/3_3_place_gp.odb scripts/write_netlist.tcl
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_place_gp_netlist
+
+eqcheck-slice-placed: build/slice/eqcheck/placed.pass
+build/slice/eqcheck/placed.pass: $(SLICE_PLACED_NETLIST) tools/equivalence.sh scripts/netlist_drop_ports.py
+	$(call equivalence,build/slice/eqcheck/placed,enc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH_DIR)/hints,--scan,$(SLICE_RTL))
+	touch $@
+
+# layout, by the flow's own targets
+place-slice: layout-slice-place
+place-slice-global: layout-slice-global-place
+place-engine: layout-engine-place
+check-floorplan: layout-check-slice
+
+# constraints and taps before routing; CI does not place the engine
+SLICE_EARLY_DEF ?= $(SLICE_RESULTS)/3_3_place_gp.def
+early: early-slice early-engine
+early-slice:
+	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_EARLY_DEF) --out build/signoff_early/slice -j $(THREADS)
+early-engine: $(ENGINE_NETLIST)
+	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_NETLIST) --out build/signoff_early/engine -j $(THREADS)
+
+# sources and bench as sign-off sees them
+signoff-design-slice:
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench --out build/signoff_design/slice -j $(THREADS)
+signoff-design-engine:
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench --out build/signoff_design/engine -j $(THREADS)
+
+ci:
+	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice-global eqcheck-slice-placed \
+		early-slice early-engine check-floorplan
+
+# every level through the flow and a whole sign-off run each, slice first
+signoff: place-slice place-engine layout-check-engine
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/engine.toml -j $(THREADS)
+
+FORCE:

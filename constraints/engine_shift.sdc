@@ -1,0 +1,29 @@
+create_clock -name scan_clk -period 10000 [get_ports {clk axil_clk}]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# chains shift with every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# test mode is high while the tester shifts, so the resets bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# every port at 40% of the scan period, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set inputs [delete_from_list [all_inputs] [get_ports {clk axil_clk}]]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,65 @@
+export DESIGN_NAME = enc_engine
+export DESIGN_NICKNAME = engine
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LAYOUT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export WORK_HOME = $(PROJECT_DIR)/build/engine/layout
+export FLOW_VARIANT = base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(ENGINE_NETLIST)
+export SDC_FILE = $(ENGINE_SDC)
+
+# libraries and corners, with the slice's abstract
+export SLICE_MASTER = enc_slice
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/enc_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/enc_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/enc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/enc_slice_fast.lib
+
+# floorplan
+export CORE_MARGIN_UM = 1.08
+export CHANNEL_UM = 5.4
+export EDGE_CHANNEL_UM = 5.4
+export SPINE_UM = 45
+export TAP_DISTANCE_UM = 25
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PIN_KEEPOUT_UM = 1.08
+export PIN_CHANNEL_UM = 8
+# the spine holds the engine's cells; rows stay out of the channels and edge strips, which carry wires only
+export CHANNEL_CUT_UM = 10
+export BUMP_PITCH_UM = 50
+export BUMP_OFFSET_UM = 25
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/engine_outline.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_macros.tcl
+export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/taps.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/engine_grid.tcl
+
+# pins: streams on the south edge, the rest on the west edge, scan outputs west or east
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export STREAM_PIN_PITCH_UM = 0.384
+export SIDE_PIN_MARGIN_UM = 10
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
+export DONT_BUFFER_PORTS = 1
+
+# scan, with the two enc_reset_sync instances left out
+export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
+export SCAN_BAND_UM = 5.4
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+# routing layers: signals to M7, M8 and M9 carry supply only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement, with setup repair once it is legal
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
+export PLACE_DENSITY = 0.55

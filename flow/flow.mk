@@ -1,0 +1,148 @@
+layout_default_goal := $(.DEFAULT_GOAL)
+include tools/layout.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_CORES = 4
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* SDFL* ICGx*DC*
+LAYOUT_SCRIPTS = flow/scripts
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+SLICE_NETLIST ?= build/slice/synth/enc_slice.v
+SLICE_SDC ?= build/slice/synth/enc_slice.sdc
+ENGINE_NETLIST ?= build/engine/synth/enc_engine.v
+ENGINE_SDC ?= build/engine/synth/enc_engine.sdc
+
+SLICE_LAYOUT ?= build/slice/layout
+SLICE_RESULTS = $(SLICE_LAYOUT)/results/asap7/slice/base
+SLICE_REPORTS = $(SLICE_LAYOUT)/reports/asap7/slice/base
+ENGINE_LAYOUT ?= build/engine/layout
+ENGINE_RESULTS = $(ENGINE_LAYOUT)/results/asap7/engine/base
+ENGINE_REPORTS = $(ENGINE_LAYOUT)/reports/asap7/engine/base
+SLICE_ABSTRACT ?= $(SLICE_LAYOUT)/abstract
+
+# the rest of a recipe line runs only where the first file is missing or older than the second
+stale = test $(1) -nt $(2) ||
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LAYOUT_CORES) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+SLICE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(abspath $(SLICE_LAYOUT)) \
+	SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_SDC=$(abspath $(SLICE_SDC)) \
+	-o $(abspath $(SLICE_RESULTS))/1_2_yosys.v -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
+ENGINE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk WORK_HOME=$(abspath $(ENGINE_LAYOUT)) \
+	ENGINE_NETLIST=$(abspath $(ENGINE_NETLIST)) ENGINE_SDC=$(abspath $(ENGINE_SDC)) \
+	SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) \
+	-o $(abspath $(ENGINE_RESULTS))/1_2_yosys.v -o $(abspath $(ENGINE_RESULTS))/1_2_yosys.sdc
+
+.PHONY: layout-slice-floorplan layout-slice-global-place layout-slice-place layout-slice-abstract
+.PHONY: layout-engine-floorplan layout-engine-place layout-pictures layout-check-slice layout-check-engine
+
+# a new netlist or SDC restarts the flow at its first stage
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+# the engine reads the slice as a hard block, so its netlist loses any empty enc_slice module
+# and the parameters written on the slice instances
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
+	mkdir -p $(@D)
+	awk '/^ *module +enc_slice[ (]/ {skip = 1} !skip {print} /^ *endmodule/ {skip = 0}' $< \
+		| sed -E 's/^( *enc_slice) +#\([^;]*\) +\\/\1 \\/' > $@
+	rm -f $(@D)/1_synth.odb
+
+$(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+# the flow's hooks are no prerequisites of its stages, so a changed hook restarts its stage here
+$(SLICE_LAYOUT)/floorplan.inputs: flow/slice/config.mk $(LAYOUT_SCRIPTS)/slice_outline.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl
+	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
+	mkdir -p $(@D)
+	touch $@
+
+$(SLICE_LAYOUT)/place.inputs: $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/slice_pins.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl
+	rm -f $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
+	mkdir -p $(@D)
+	touch $@
+
+$(ENGINE_LAYOUT)/floorplan.inputs: flow/engine/config.mk $(LAYOUT_SCRIPTS)/engine_outline.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl
+	rm -f $(ENGINE_RESULTS)/2_1_floorplan.odb
+	mkdir -p $(@D)
+	touch $@
+
+$(ENGINE_LAYOUT)/place.inputs: $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/engine_pins.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl
+	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
+	mkdir -p $(@D)
+	touch $@
+
+layout-slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_LAYOUT)/floorplan.inputs
+	$(SLICE_FLOW) floorplan
+	$(call stale,$(SLICE_RESULTS)/2_floorplan.def,$(SLICE_RESULTS)/2_floorplan.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
+
+layout-slice-global-place: layout-slice-floorplan $(SLICE_LAYOUT)/place.inputs
+	$(SLICE_FLOW) 3_3_place_gp
+	$(call stale,$(SLICE_RESULTS)/3_3_place_gp.def,$(SLICE_RESULTS)/3_3_place_gp.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_place_gp_def
+
+layout-slice-place: layout-slice-global-place
+	$(SLICE_FLOW) place
+	$(call stale,$(SLICE_RESULTS)/3_place.def,$(SLICE_RESULTS)/3_place.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
+	$(call stale,$(SLICE_REPORTS)/3_place_summary.txt,$(SLICE_RESULTS)/3_place.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_place.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_place_report
+
+# abstract of the placed slice, with one corner loaded in each session
+layout-slice-abstract: layout-slice-place
+	mkdir -p $(SLICE_ABSTRACT)
+	$(call stale,$(SLICE_ABSTRACT)/enc_slice.sdc,$(SLICE_RESULTS)/3_place.odb) \
+		grep -v set_driving_cell $(SLICE_RESULTS)/3_place.sdc > $(SLICE_ABSTRACT)/enc_slice.sdc
+	$(call stale,$(SLICE_ABSTRACT)/enc_slice_slow.lib,$(SLICE_RESULTS)/3_place.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=slow \
+		ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_slow
+	$(call stale,$(SLICE_ABSTRACT)/enc_slice_fast.lib,$(SLICE_RESULTS)/3_place.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=fast \
+		ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_fast
+
+layout-engine-floorplan: layout-slice-abstract $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc \
+		$(ENGINE_LAYOUT)/floorplan.inputs
+	$(ENGINE_FLOW) floorplan
+	$(call stale,$(ENGINE_RESULTS)/2_floorplan.def,$(ENGINE_RESULTS)/2_floorplan.odb) \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
+
+layout-engine-place: layout-engine-floorplan $(ENGINE_LAYOUT)/place.inputs
+	$(ENGINE_FLOW) place
+	$(call stale,$(ENGINE_RESULTS)/3_place.def,$(ENGINE_RESULTS)/3_place.odb) \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_place_def
+	$(call stale,$(ENGINE_REPORTS)/3_place_summary.txt,$(ENGINE_RESULTS)/3_place.odb) \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_place.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_place_report
+
+# pictures for the README
+layout-pictures:
+	mkdir -p build/layout
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/3_place.def IMAGE=build/layout/slice.png WIDTH=640 DENSITY=0 \
+		LEFS="$(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/3_place.def IMAGE=build/layout/engine.png WIDTH=1280 DENSITY=1 \
+		LEFS="$(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(SLICE_ABSTRACT)/enc_slice.lef" \
+		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture.tcl
+
+# floorplan and scan targets, on the latest placement of each level
+layout-check-slice:
+	python3 scripts/check_floorplan.py slice --floorplan $(SLICE_RESULTS)/2_floorplan.def \
+		--placed $$(ls -t $(SLICE_RESULTS)/3_3_place_gp.def $(SLICE_RESULTS)/3_place.def 2>/dev/null | head -1)
+
+layout-check-engine:
+	python3 scripts/check_floorplan.py engine --placed $(ENGINE_RESULTS)/3_place.def --slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
+
+.DEFAULT_GOAL := $(layout_default_goal)

@@ -1,0 +1,67 @@
+export DESIGN_NAME = enc_slice
+export DESIGN_NICKNAME = slice
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LAYOUT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export WORK_HOME = $(PROJECT_DIR)/build/slice/layout
+export FLOW_VARIANT = base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(SLICE_SDC)
+
+# libraries and corners
+MACRO_DIR = $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeram_256x64.lef \
+                         $(MACRO_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export TARGET_UTILIZATION = 0.54
+export CORE_MARGIN_UM = 1.08
+export COLUMN_GAP_UM = 1.2
+export SOUTH_BAND_UM = 13.0
+export TAP_DISTANCE_UM = 25
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PIN_KEEPOUT_UM = 2.16
+export PIN_CHANNEL_UM = 8
+export TABLE_CHANNEL_UM = 12
+export CHANNEL_CUT_UM = 0
+export INPUT_BUFFER_PATTERN = *u_input_buffer*
+export CODE_TABLE_PATTERN = *table*
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/slice_outline.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/slice_macros.tcl
+export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/taps.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/slice_grid.tcl
+
+# pins on the spine edge
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/slice_pins.tcl
+export DONT_BUFFER_PORTS = 1
+
+# scan
+export SCAN_EXCLUDE =
+export SCAN_BAND_UM = 5.4
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement, with setup repair once it is legal
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
+export PLACE_DENSITY = 0.62
