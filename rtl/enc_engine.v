@@ -331,10 +331,8 @@ module enc_engine #(
         .gclk            (gclk)
       );
 
-      enc_slice #(
-        .LANES       (LANES),
-        .SCAN_CHAINS (SCAN_CHAINS)
-      ) u_slice (
+      // the slice is a hardened block, built with its own defaults
+      enc_slice u_slice (
         .clk             (gclk),
         .rst_n           (position_reset_n[POSITION]),
         .in_valid        (position_in_valid[POSITION]),

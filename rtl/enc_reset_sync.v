@@ -8,6 +8,7 @@ module enc_reset_sync (
 
   reg [1:0] sync_q;
   reg [1:0] stage_q;
+  wire      functional;
 
   // asserted at once, released on the clock
   always @(posedge clk or negedge pin_rst_n) begin
@@ -22,8 +23,28 @@ module enc_reset_sync (
     stage_q <= {stage_q[0], sync_q[1]};
   end
 
+  // test mode bypass built from kit cells, so that the reset's only path
+  // around the synchronizer is this one select and no other logic
+  INVx1_ASAP7_75t_L u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
   // early_rst_n leads rst_n by one cycle for the other clock domain
-  assign early_rst_n = test_mode ? pin_rst_n : stage_q[0];
-  assign rst_n = test_mode ? pin_rst_n : stage_q[1];
+  AO22x1_ASAP7_75t_L u_early_select (
+    .A1 (test_mode),
+    .A2 (pin_rst_n),
+    .B1 (functional),
+    .B2 (stage_q[0]),
+    .Y  (early_rst_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (pin_rst_n),
+    .B1 (functional),
+    .B2 (stage_q[1]),
+    .Y  (rst_n)
+  );
 
 endmodule
