@@ -8,7 +8,7 @@ design_list = $(shell $(PYTHON) scripts/design_list.py designs/$(1).json $(2))
 SLICE_RTL := $(call design_list,slice,files)
 ENGINE_RTL := $(call design_list,engine,files)
 BENCH_FILES := $(call design_list,engine,bench.files)
-MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v
+MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v
 
 # LANES overrides the slice parameter for trial synthesis, into a folder of its own
 ifeq ($(LANES),)
@@ -40,11 +40,11 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
 # lint
 rtl-lint: build/lint/pass
 build/lint/inputs.sum: FORCE
-	$(call stamp,$(ENGINE_RTL) $(MODELS) tools/synthesis.mk)
+	$(call stamp,$(ENGINE_RTL) $(MODELS) lint/waivers.vlt tools/synthesis.mk)
 build/lint/pass: build/lint/inputs.sum
-	verilator --lint-only -Wall --top-module enc_slice $(SLICE_RTL) $(MODELS) > build/lint/slice.log 2>&1 \
+	verilator --lint-only -Wall --top-module enc_slice lint/waivers.vlt $(SLICE_RTL) $(MODELS) > build/lint/slice.log 2>&1 \
 		|| { cat build/lint/slice.log; exit 1; }
-	verilator --lint-only -Wall --top-module enc_engine $(ENGINE_RTL) $(MODELS) > build/lint/engine.log 2>&1 \
+	verilator --lint-only -Wall --top-module enc_engine lint/waivers.vlt $(ENGINE_RTL) $(MODELS) > build/lint/engine.log 2>&1 \
 		|| { cat build/lint/engine.log; exit 1; }
 	yosys -q -l build/lint/read_slang.log -p 'read_slang --top enc_engine $(ENGINE_RTL) $(MODELS); hierarchy -check' > /dev/null
 	$(call synth_lint,enc_engine,$(ENGINE_RTL)) > build/lint/synth.log 2>&1 || { cat build/lint/synth.log; exit 1; }
