@@ -42,3 +42,11 @@ set_input_delay {*}$outside -max 377.2 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 377.2 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # with scan_en free in the flow, shift paths from and to the scan ports are
+  # also timed at the core period; they run at 10 ns, which the shift mode
+  # times, so the flow repairs only their hold
+  set_false_path -setup -from [get_ports {scan_en scan_in}]
+  set_false_path -setup -to [get_ports scan_out]
+}

@@ -46,3 +46,39 @@ foreach flop $flops {
   [$scan_flop findITerm SE] connect $scan_enable
 }
 puts "scan swap: [expr {[llength $flops] - $skipped}] flops replaced, $skipped without a scan twin, $excluded excluded"
+
+# inferred clock gates come with SE tied low; open them in shift as well
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_pin [$inst findITerm SE]
+  set old_net [$enable_pin getNet]
+  if {$old_net == $scan_enable} {
+    continue
+  }
+  $enable_pin disconnect
+  $enable_pin connect $scan_enable
+  incr gates
+  if {$old_net == "NULL"} {
+    continue
+  }
+  # drop a tie cell that no longer drives anything
+  set sinks 0
+  set ties {}
+  foreach term [$old_net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend ties [$term getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "scan swap: $gates clock gates moved onto scan_en"
