@@ -62,7 +62,7 @@ Unit               Function                                                     
 =================  ==============================================================  ==========================
 
 With ``LANES`` at 1 the slice keeps two histogram files, because the builder
-needs both as working store. The SRAM count is 4 + 4 ``LANES`` + max(2,
+needs both as working store. The SRAM count is 4 + 3 ``LANES`` + max(2,
 ``LANES``), 12 at two lanes, 96 in the engine.
 
 Block phases
