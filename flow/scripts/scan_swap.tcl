@@ -48,37 +48,46 @@ foreach flop $flops {
 puts "scan swap: [expr {[llength $flops] - $skipped}] flops replaced, $skipped without a scan twin, $excluded excluded"
 
 # inferred clock gates come with SE tied low; open them in shift as well
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  set enable_pin [$inst findITerm SE]
+}
+set moved 0
+set old_nets [dict create]
+foreach gate $gates {
+  set enable_pin [$gate findITerm SE]
   set old_net [$enable_pin getNet]
   if {$old_net == $scan_enable} {
     continue
   }
   $enable_pin disconnect
   $enable_pin connect $scan_enable
-  incr gates
-  if {$old_net == "NULL"} {
-    continue
+  incr moved
+  if {$old_net != "NULL"} {
+    dict set old_nets [$old_net getName] $old_net
   }
-  # drop a tie cell that no longer drives anything
+}
+
+# drop tie cells and nets that no longer drive anything
+set ties_removed 0
+dict for {name net} $old_nets {
   set sinks 0
   set ties {}
-  foreach term [$old_net getITerms] {
+  foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       lappend ties [$term getInst]
     } else {
       incr sinks
     }
   }
-  if {$sinks == 0 && [llength [$old_net getBTerms]] == 0} {
+  if {$sinks == 0 && [llength [$net getBTerms]] == 0} {
     foreach tie $ties {
       odb::dbInst_destroy $tie
+      incr ties_removed
     }
-    odb::dbNet_destroy $old_net
+    odb::dbNet_destroy $net
   }
 }
-puts "scan swap: $gates clock gates moved onto scan_en"
+puts "scan swap: $moved clock gates moved onto scan_en, $ties_removed tie cells removed"
