@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+001,c11b633,slice,synthesis LANES=1,,,,,,10896,34939 cells; 9957 flops; misses 4 ps on ports by estimate
+001,c11b633,slice,synthesis LANES=2,,,,,,13950,41598 cells; 11475 flops; chosen
+001,c11b633,slice,synthesis LANES=3,,,,,,17365,48535 cells; 13207 flops
+001,c11b633,engine,synthesis,,,,,,,12334 cells with 8 slice boxes; 5066 flops; 94.6% gated
+002,c11b633,slice,global route,49.5,0,-7.3,4,,7448,placed WNS +51.1 ps; hold before the tree
+002,c11b633,engine,global route,-82.8,-1169.1,2.0,17,,,all negative paths are scan ports at 943 ps; +26.9 ps without them
+003,fc39b8e,slice,global route,16.4,0,-7.7,0,,7701,placed +21.3 ps; hold before the tree; 54.60% utilization
+003,fc39b8e,engine,global route,90.8,0,5.0,3,,2641,placed +95.6 ps; hold +14.5 ps slow and +5.0 ps fast
