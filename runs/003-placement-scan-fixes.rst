@@ -27,8 +27,8 @@ Engine global-route overflow           17            3
 Floorplan and scan check               14 of 14      14 of 14 at each level
 =====================================  ============  ============
 
-The slice lost 33 ps of setup margin. Its clock gates' ``SE`` pins now share
-one buffered ``scan_en`` net with 11,475 scan flops, and the placed netlist
-gained about 150 um2 of cells. Hold at the slice is before the clock tree
-(-7.7 ps, from the SRAMs' hold and unconstrained-minimum input ports). The
-engine's slack is now that of its functional paths alone.
+The slice lost 33 ps of setup margin against run 002. Its critical path has
+not been read yet, so the cause is open; the margin is still positive. Hold
+at the slice is before the clock tree (-7.7 ps, from the SRAMs' hold and input
+ports with no minimum delay). The engine's slack is now that of its
+functional paths alone.
