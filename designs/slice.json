@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=idle",
       "+test=two_slice",
+      "+test=one_slice",
       "+test=mixed",
       "+test=backpressure",
       "+test=mask_mode",

@@ -317,6 +317,7 @@ module enc_engine_tb;
   localparam int INITIAL_RESET = 16;
   localparam int STALL_LIMIT = 30000;
   localparam int TWO_SLICE_BLOCKS = 10;
+  localparam int ONE_SLICE_BLOCKS = 5;
   localparam int COUNT_SLACK = 16;
   localparam int BUILD_LIMIT = 2000;
   localparam real CYCLES_PER_BLOCK_LIMIT = 512.0;
@@ -1633,6 +1634,14 @@ module enc_engine_tb;
     finish_traffic("two_slice");
   endtask
 
+  // full blocks back to back into one slice: the third waits for a free input slot
+  task automatic run_one_slice();
+    write_register(ADDRESS_CTRL, 32'h201);
+    for (int c = 0; c < ONE_SLICE_BLOCKS && c < case_count; c++)
+      enqueue_block(c);
+    finish_traffic("one_slice");
+  endtask
+
   task automatic run_mixed();
     int full_blocks;
     int short_ends;
@@ -2139,6 +2148,10 @@ module enc_engine_tb;
         cycle_limit = 60000;
         load_set("workload");
       end
+      "one_slice": begin
+        cycle_limit = 40000;
+        load_set("workload");
+      end
       "mixed": begin
         cycle_limit = 120000;
         load_set("mixed");
@@ -2160,6 +2173,7 @@ module enc_engine_tb;
       "workload": run_workload();
       "idle": run_idle();
       "two_slice": run_two_slice();
+      "one_slice": run_one_slice();
       "mixed": run_mixed();
       "backpressure": run_backpressure();
       "mask_mode": run_mask_mode();
