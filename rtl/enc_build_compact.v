@@ -53,16 +53,19 @@ module enc_build_compact (
   // valid records moved to the front
   reg [63:0] compacted;
   reg  [2:0] compacted_count;
-  reg  [1:0] position;
   integer record;
+  integer position;
 
+  // each field is written at a constant position: a store at a variable position
+  // comes back from a netlist writer as an out-of-range part select, which a
+  // simulator may read as zero
   always @* begin
     compacted = 64'd0;
     compacted_count = 3'd0;
     for (record = 0; record < 4; record = record + 1) begin
-      position = compacted_count[1:0];
-      if (record_valid[record])
-        compacted[position*16 +: 16] = records[record*16 +: 16];
+      for (position = 0; position <= record; position = position + 1)
+        if (record_valid[record] & (compacted_count == position[2:0]))
+          compacted[position*16 +: 16] = records[record*16 +: 16];
       compacted_count = compacted_count + {2'd0, record_valid[record]};
     end
   end
