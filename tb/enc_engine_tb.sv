@@ -466,11 +466,13 @@ module enc_engine_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("%s: %0d frames checked, %0d started during a CTRL write, %0d cycles", test_name, frames_checked, window_blocks, cycle);
-      if (failures == 0)
+      if (failures == 0) begin
         $display("BENCH PASS");
-      else
-        $display("BENCH FAIL %0d checks failed", failures);
-      $finish;
+        $finish;
+      end
+      // a failed run also ends with a non-zero exit code
+      $display("BENCH FAIL %0d checks failed", failures);
+      $fatal(1, "bench failed");
     end
   endtask
 
