@@ -103,8 +103,9 @@ is kept in :doc:`verification`.
      - The input link uses whole-slot credits, so a block is sent only into
        a free slot that takes a word every cycle; the output link uses word
        credits. Neither link has per-word ready.
-     - Two-slice and one-slice runs with full blocks back to back, and the
-       back-pressure run.
+     - The ``one_slice`` run sends five full blocks back to back into one
+       slice; a dispatcher that starts with three slot credits hangs it. The
+       back-pressure run covers the output link.
    * - R2-3
      - serious
      - A core reset alone loses an accepted AXI4-Lite request, so the

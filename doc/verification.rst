@@ -34,8 +34,17 @@ Engine bench
 
 ``tb/enc_engine_tb.sv`` decodes every frame with its own decoder, compares it
 with the model's frame word for word, and checks block order, the dispatch
-rule, the stream protocols and every AXI4-Lite response. Its runs are listed
-in ``tb/README.rst``.
+rule, the stream protocols and every AXI4-Lite response. Its ten runs are
+listed in ``tb/README.rst``. Its checks were each seen to fail on a
+behavioural engine with 30 injected faults while the bench was written, and
+the ``one_slice`` run hangs on a dispatcher copy with one slot credit too
+many. A failed run prints ``BENCH FAIL`` and exits with a non-zero code.
+
+The sign-off command also runs the bench on the RTL as its mutation check
+reads it, through a netlist writer and a two-state simulator. That form first
+failed: a compaction loop in the builder stored fields at a variable position,
+which came back as an out-of-range part select and read as zero. The loop now
+stores at constant positions, and both forms pass.
 
 The figures below come from the Verilator build of the bench on the RTL at the
 commit named in ``runs/``.
@@ -47,6 +56,7 @@ Run                 Result       Figures
                                  longest build 1,164 cycles
 ``idle``            pass
 ``two_slice``       pass
+``one_slice``       pass         five full blocks back to back into slice 0
 ``mixed``           pass         longest build 1,143 cycles
 ``backpressure``    pass
 ``mask_mode``       pass
