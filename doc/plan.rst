@@ -213,8 +213,19 @@ north edge between the columns, with the two histogram files beside them. The
 builder lies under the north macros, the lanes and packers in the middle, and
 the link registers along the south edge, which faces the spine. Every SRAM pin
 edge faces a channel at least 8 um wide, and macros sit flush with the core
-edge. The outline follows from the first scan netlist at 54% utilization and
-is given in :doc:`integration`.
+edge.
+
+The outline follows from the first scan netlist. Its 7,448 um2 of cells, the
+12 SRAMs' 7,491 um2 and about 85 um2 of taps at 54% give a core of 27,822 um2.
+The core height is set by the west column: four 42 um SRAMs and their gaps fit
+in 185.76 um (172 rows of 1.08 um), so the core is 149.80 um wide. With the
+1.08 um margin on each side, the die is 151.956 um by 187.920 um.
+
+The engine's width is four slices and five channels: 4 x 151.956 + 5 x 5.4 um
+gives 634.824 um. Its height is two slices, two edge channels and the spine:
+2 x 187.920 + 2 x 5.4 + 45.09 um gives 431.730 um. At a spine height of 40 um,
+global routing overflowed 613 edges along the spine over slices 5 and 6, and
+at 45 um 3 (run 003), so 45 um is used.
 
 The engine places the slices in two rows of four. The north row is in R0 and
 the south row in MX, so every port edge faces the central spine. Channels
