@@ -127,7 +127,7 @@ signoff-design-engine:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench --out build/signoff_design/engine -j $(THREADS)
 
 ci:
-	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice-global eqcheck-slice-placed \
+	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice eqcheck-slice-placed \
 		early-slice early-engine check-floorplan
 
 # every level through the flow and a whole sign-off run each, slice first

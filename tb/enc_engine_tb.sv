@@ -469,10 +469,11 @@ module enc_engine_tb;
       if (failures == 0) begin
         $display("BENCH PASS");
         $finish;
+      end else begin
+        // a failed run also ends with a non-zero exit code
+        $display("BENCH FAIL %0d checks failed", failures);
+        $fatal(1, "bench failed");
       end
-      // a failed run also ends with a non-zero exit code
-      $display("BENCH FAIL %0d checks failed", failures);
-      $fatal(1, "bench failed");
     end
   endtask
 
