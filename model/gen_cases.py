@@ -101,6 +101,18 @@ def mixed_cases():
     cases.append((text_block(rng, 4096), model.MODE_AUTO))
     cases.append((text_block(rng, 1000), model.MODE_AUTO))
 
+    # counts of 256 and more fill the builder's sorted list of large counts:
+    # sixteen equal ones, then fifteen distinct ones in shuffled order
+    symbols = [symbol for symbol in range(0x30, 0x40) for _ in range(256)]
+    rng.shuffle(symbols)
+    cases.append((bytes(symbols), model.MODE_HUFFMAN))
+    large = list(range(256, 271))
+    rng.shuffle(large)
+    symbols = [0x80 + index for index, count in enumerate(large) for _ in range(count)]
+    symbols += [rng.randrange(0x10, 0x20) for _ in range(4096 - len(symbols))]
+    rng.shuffle(symbols)
+    cases.append((bytes(symbols), model.MODE_AUTO))
+
     # repeats for the histogram forwarding
     for distance in (1, 2, 3, 4):
         cases.append((repeat_block(rng, [distance], 1024), 1 + distance % 2))
