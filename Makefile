@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PYTHON ?= python3
 SIGNOFF ?= signoff
-THREADS ?= 3
+THREADS ?= 8
 
 design_list = $(shell $(PYTHON) scripts/design_list.py designs/$(1).json $(2))
 SLICE_RTL := $(call design_list,slice,files)
@@ -122,9 +122,9 @@ early-engine: $(ENGINE_NETLIST)
 
 # sources and bench as sign-off sees them
 signoff-design-slice:
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench --out build/signoff_design/slice -j $(THREADS)
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,mutants --out build/signoff_design/slice -j $(THREADS)
 signoff-design-engine:
-	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench --out build/signoff_design/engine -j $(THREADS)
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants --out build/signoff_design/engine -j $(THREADS)
 
 ci:
 	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice eqcheck-slice-placed \

@@ -68,6 +68,23 @@ def binding_block(rng):
     return bytes(symbols)
 
 
+def staircase_block(rng):
+    # each small count two to four times under eight distinct larger ones, so
+    # that package-merge runs straddle package boundaries at the deepest level
+    counts = []
+    for value in range(2, 60):
+        counts.extend([value] * rng.randint(1, 4))
+    counts.extend(rng.sample(range(60, 90), 8))
+    counts = (counts + [1] * 256)[:256]
+    while sum(counts) > 4096:
+        index = rng.randrange(256)
+        counts[index] -= counts[index] > 1
+    rng.shuffle(counts)
+    symbols = [symbol for symbol, count in enumerate(counts) for _ in range(count)]
+    rng.shuffle(symbols)
+    return bytes(symbols)
+
+
 def split_block(position):
     block = bytearray(b"\x41" * 4096)
     block[position] = 0x42
@@ -100,6 +117,9 @@ def mixed_cases():
 
     cases.append((text_block(rng, 4096), model.MODE_AUTO))
     cases.append((text_block(rng, 1000), model.MODE_AUTO))
+
+    for _ in range(3):
+        cases.append((staircase_block(rng), model.MODE_HUFFMAN))
 
     # counts of 256 and more fill the builder's sorted list of large counts:
     # sixteen equal ones, then fifteen distinct ones in shuffled order
