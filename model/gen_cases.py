@@ -121,17 +121,17 @@ def mixed_cases():
     for _ in range(3):
         cases.append((staircase_block(rng), model.MODE_HUFFMAN))
 
-    # counts of 256 and more fill the builder's sorted list of large counts:
-    # sixteen equal ones, then fifteen distinct ones in shuffled order
+    # counts of 256 and more fill the builder's sorted list of large counts
     symbols = [symbol for symbol in range(0x30, 0x40) for _ in range(256)]
     rng.shuffle(symbols)
     cases.append((bytes(symbols), model.MODE_HUFFMAN))
-    large = list(range(256, 271))
-    rng.shuffle(large)
+    # large counts falling with the symbol value, so that the list is sorted
+    # against the order in which the symbols are read
+    large = (1000, 700, 500, 400, 300, 260)
     symbols = [0x80 + index for index, count in enumerate(large) for _ in range(count)]
-    symbols += [rng.randrange(0x10, 0x20) for _ in range(4096 - len(symbols))]
+    symbols += [rng.randrange(0x10, 0x30) for _ in range(4096 - len(symbols))]
     rng.shuffle(symbols)
-    cases.append((bytes(symbols), model.MODE_AUTO))
+    cases.append((bytes(symbols), model.MODE_HUFFMAN))
 
     # repeats for the histogram forwarding
     for distance in (1, 2, 3, 4):
