@@ -98,3 +98,31 @@ Check                          Target                                        Res
 ``scripts/sram_idle.sh``       no SRAM enable asserted in an idle slice      229 passed
 ``scripts/netlist_shares.py``  92% of flops gated, at most 25% SLVT          99.97%, 4.0%
 =============================  ============================================  ==============
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants on the RTL, with
+the engine bench as the only bench. The figures come from the runs at commit
+``800cfaf``.
+
+=========  ==========================================  ==========================================
+Level      Coverage                                    Mutants caught
+=========  ==========================================  ==========================================
+slice      lines 100%, branches 99.9% (pass)           26 of 30 over all modules, control passed
+engine     pass                                        25 of 30 over all modules (85% needed),
+                                                       control passed
+=========  ==========================================  ==========================================
+
+Two survivors led to new blocks in the ``mixed`` set: a sorter entry that
+only a block with many counts of 256 and more reaches, and a package-merge
+queue flag that only histograms with small counts repeated two to four times
+reach. A builder unit run with 1,500 random histograms found the second.
+
+The engine's five survivors are open in ``signoff/pending``. Two stick bits
+that no legal block sets: bit 12 of a lane's count, which stays below 2,049,
+and bit 10 of a count-of-counts entry, which stays below 257. One holds an
+input buffer SRAM enable on, which costs power only and which
+``scripts/sram_idle.sh`` catches. One adds output-buffer reads during a raw
+drain that nothing uses. The last inverts a term of the level-1 package-merge
+stage, and 1,500 random histograms in the builder unit bench did not reach it.
