@@ -33,7 +33,8 @@ ENGINE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk WORK_HOME=$(
 	SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) \
 	-o $(abspath $(ENGINE_RESULTS))/1_2_yosys.v -o $(abspath $(ENGINE_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-slice-floorplan layout-slice-global-place layout-slice-place layout-slice-abstract
+.PHONY: layout-slice-floorplan layout-slice-global-place layout-slice-place layout-slice-route layout-slice-final
+.PHONY: layout-slice-abstract
 .PHONY: layout-engine-floorplan layout-engine-place layout-pictures layout-check-slice layout-check-engine
 
 # a new netlist or SDC restarts the flow at its first stage
@@ -71,6 +72,12 @@ $(SLICE_LAYOUT)/place.inputs: $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS
 	mkdir -p $(@D)
 	touch $@
 
+$(SLICE_LAYOUT)/cts.inputs: $(LAYOUT_SCRIPTS)/cts_prepare.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl \
+		tools/layout_settings.tcl tools/layout.mk
+	rm -f $(SLICE_RESULTS)/4_1_cts.odb
+	mkdir -p $(@D)
+	touch $@
+
 $(ENGINE_LAYOUT)/floorplan.inputs: flow/engine/config.mk $(LAYOUT_SCRIPTS)/engine_outline.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl
 	rm -f $(ENGINE_RESULTS)/2_1_floorplan.odb
 	mkdir -p $(@D)
@@ -98,17 +105,31 @@ layout-slice-place: layout-slice-global-place
 	$(call stale,$(SLICE_REPORTS)/3_place_summary.txt,$(SLICE_RESULTS)/3_place.odb) \
 		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_place.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_place_report
 
-# abstract of the placed slice, with one corner loaded in each session
-layout-slice-abstract: layout-slice-place
+# clock tree, global and detailed routing, fill
+layout-slice-route: layout-slice-place $(SLICE_LAYOUT)/cts.inputs
+	$(SLICE_FLOW) cts
+	$(call stale,$(SLICE_REPORTS)/4_cts_summary.txt,$(SLICE_RESULTS)/4_cts.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_stage.tcl STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_report
+	$(SLICE_FLOW) route
+	$(call stale,$(SLICE_REPORTS)/5_1_grt_summary.txt,$(SLICE_RESULTS)/5_1_grt.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_stage.tcl STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
+
+# final database, DEF and GDS, with timing on extracted wires
+layout-slice-final: layout-slice-route
+	$(SLICE_FLOW) finish
+	$(call stale,$(SLICE_REPORTS)/6_final_summary.txt,$(SLICE_RESULTS)/6_final.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_stage.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
+
+# abstract of the routed slice, with one corner loaded in each session
+layout-slice-abstract: layout-slice-final
 	mkdir -p $(SLICE_ABSTRACT)
-	$(call stale,$(SLICE_ABSTRACT)/enc_slice.sdc,$(SLICE_RESULTS)/3_place.odb) \
-		grep -v set_driving_cell $(SLICE_RESULTS)/3_place.sdc > $(SLICE_ABSTRACT)/enc_slice.sdc
-	$(call stale,$(SLICE_ABSTRACT)/enc_slice_slow.lib,$(SLICE_RESULTS)/3_place.odb) \
-		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=slow \
-		ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_slow
-	$(call stale,$(SLICE_ABSTRACT)/enc_slice_fast.lib,$(SLICE_RESULTS)/3_place.odb) \
-		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=fast \
-		ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_fast
+	$(call stale,$(SLICE_ABSTRACT)/enc_slice.sdc,$(SLICE_RESULTS)/6_final.odb) \
+		grep -v set_driving_cell $(SLICE_RESULTS)/6_final.sdc > $(SLICE_ABSTRACT)/enc_slice.sdc
+	for corner in slow typical fast; do \
+		$(call stale,$(SLICE_ABSTRACT)/enc_slice_$$corner.lib,$(SLICE_RESULTS)/6_final.odb) \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=$$corner \
+		ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 
 layout-engine-floorplan: layout-slice-abstract $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc \
 		$(ENGINE_LAYOUT)/floorplan.inputs
@@ -146,3 +167,5 @@ layout-check-engine:
 	python3 scripts/check_floorplan.py engine --placed $(ENGINE_RESULTS)/3_place.def --slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
 
 .DEFAULT_GOAL := $(layout_default_goal)
+
+-include flow/engine.mk

@@ -7,3 +7,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,c11b633,engine,global route,-82.8,-1169.1,2.0,17,,,all negative paths are scan ports at 943 ps; +26.9 ps without them
 003,fc39b8e,slice,global route,16.4,0,-7.7,0,,7701,placed +21.3 ps; hold before the tree; 54.60% utilization
 003,fc39b8e,engine,global route,90.8,0,5.0,3,,2641,placed +95.6 ps; hold +14.5 ps slow and +5.0 ps fast
+005,127c100,slice,final,18.4,0,2.6,0,0,7999.3,first route; unbounded tree; sign-off +23.7 ps setup +2.4 ps hold; FAIL on port buffers
+005,a4e392d,slice,final,19.1,0,8.7,0,0,8122.4,tree skew bound 15 ps; 2 port buffers; sign-off +26.5 ps setup +8.4 ps hold; FAIL on IR drop 0.691%

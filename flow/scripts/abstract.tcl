@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 set corner $::env(CORNERS)
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \

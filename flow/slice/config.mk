@@ -65,3 +65,17 @@ export MAX_ROUTING_LAYER = M6
 # placement, with setup repair once it is legal
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY = 0.62
+
+# clock tree, then repair against port budgets taken from the built tree
+export TIMING_SDC = $(SLICE_SDC)
+export LAYOUT_TOOL_TCL = $(PROJECT_DIR)/tools/layout_settings.tcl
+export CLOCK_PORT = clk
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+export CTS_ARGS = $(SLICE_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# timing views of the routed slice
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
