@@ -131,8 +131,11 @@ ci:
 		early-slice early-engine check-floorplan
 
 # every level through the flow and a whole sign-off run each, slice first
-signoff: place-slice place-engine layout-check-engine
+signoff: layout-slice-final layout-engine-final layout-check-slice layout-check-engine
 	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/engine.toml -j $(THREADS)
+	sh scripts/four_state.sh
+	sh scripts/sram_idle.sh
+	$(PYTHON) scripts/netlist_shares.py build/signoff/slice/layout/final.v --top enc_slice
 
 FORCE:
