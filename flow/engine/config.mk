@@ -63,3 +63,22 @@ export MAX_ROUTING_LAYER = M7
 # placement, with setup repair once it is legal
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY = 0.55
+
+# clock tree from the west pin to the slice gates in the middle of the spine,
+# then repair against port budgets taken from the built tree
+export TIMING_SDC = $(ENGINE_SDC)
+export LAYOUT_TOOL_TCL = $(PROJECT_DIR)/tools/layout_settings.tcl
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/engine_cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/engine_cts_repair.tcl
+export HOLD_SLACK_MARGIN = 25
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# detailed routing, then repair on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = 10
+
+# final report and GDS, with the routed slice inside
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

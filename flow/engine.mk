@@ -1,0 +1,36 @@
+SLICE_GDS = $(abspath $(SLICE_RESULTS))/6_final.gds
+ENGINE_ROUTE_FLOW = $(ENGINE_FLOW) SLICE_GDS=$(SLICE_GDS)
+
+.PHONY: layout-engine-route layout-engine-final
+
+# the flow's hooks are no prerequisites of its stages, so a changed hook restarts its stage here
+$(ENGINE_LAYOUT)/cts.inputs: $(LAYOUT_SCRIPTS)/engine_cts_prepare.tcl $(LAYOUT_SCRIPTS)/engine_cts_repair.tcl \
+		tools/layout_settings.tcl
+	rm -f $(ENGINE_RESULTS)/4_1_cts.odb
+	mkdir -p $(@D)
+	touch $@
+
+$(ENGINE_LAYOUT)/route.inputs: tools/routed_repair.tcl
+	rm -f $(ENGINE_RESULTS)/5_2_route.odb
+	mkdir -p $(@D)
+	touch $@
+
+$(ENGINE_LAYOUT)/final.inputs: $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
+	rm -f $(ENGINE_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	touch $@
+
+# clock tree, global and detailed routing, fill
+layout-engine-route: layout-engine-place $(ENGINE_LAYOUT)/cts.inputs $(ENGINE_LAYOUT)/route.inputs
+	$(ENGINE_ROUTE_FLOW) cts
+	$(call stale,$(ENGINE_REPORTS)/4_cts_summary.txt,$(ENGINE_RESULTS)/4_cts.odb) \
+		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_report
+	$(ENGINE_ROUTE_FLOW) route
+	$(call stale,$(ENGINE_REPORTS)/5_1_grt_summary.txt,$(ENGINE_RESULTS)/5_1_grt.odb) \
+		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
+
+# final database, DEF and GDS with the routed slice, and timing on extracted wires
+layout-engine-final: layout-engine-route $(ENGINE_LAYOUT)/final.inputs
+	$(ENGINE_ROUTE_FLOW) finish
+	$(call stale,$(ENGINE_REPORTS)/6_final_summary.txt,$(ENGINE_RESULTS)/6_final.odb) \
+		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
