@@ -11,31 +11,35 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Engine placed: eight slices in two rows around the spine](doc/pictures/engine_placed.png)
 
-**Status: not signed off.** Both levels are placed with scan stitched. Clock
-trees, routing, GDS and the full sign-off run are open; the open items stand
-in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The slice's whole
+sign-off run passes every check but the static IR drop (0.691% against 0.6%);
+the engine's whole sign-off run has not finished yet. Open items stand in
+`signoff/pending`, and `runs/` holds the record of each run.
 
 ## Targets and results
 
-Figures from commit `8d43784` (placement, run 003 in `runs/`) and the bench
-on the RTL of the same commit. Timing at placement is at SS, 0.63 V, 100 C
-with 5% OCV and the uncertainties, before the clock tree.
+Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties. Slice timing,
+power and IR come from its whole sign-off run (run 005 in `runs/`, RTL of
+commit `a4e392d`); engine timing from the flow on extracted wires after
+routing (run 004); throughput from the bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 943 ps | WNS +16.4 ps after global route | run 003 |
-| Core clock, engine | 943 ps | WNS +90.8 ps after global route | run 003 |
+| Core clock, slice | 943 ps | setup +26.5 ps, hold +8.4 ps (sign-off, all corners) | run 005 |
+| Core clock, engine | 943 ps | setup +31.8 ps slow, hold +17.8 ps fast (flow, routed) | run 004 |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
-| SLVT share | at most 25% | slice 3.8%, engine 0.6% (synthesis) | run 001, run 003 |
-| Slice utilization at start | 54% | 53.99% at floorplan, 54.60% placed | run 003 |
-| Channels between slices | at most 10 um | 5.08 to 5.72 um | run 002 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.6% | `scripts/netlist_shares.py`, synthesis |
+| SLVT share | at most 25% | slice 5.4% (routed), engine 0.6% (synthesis) | `scripts/netlist_shares.py` |
+| Slice utilization at start | 54% | 53.99% at floorplan | run 003 |
+| Channels between slices | at most 10 um | 5.1 to 5.7 um | run 002 |
+| Clock gating | at least 92% of flops | slice 99.97% (routed), engine 94.6% (synthesis) | `scripts/netlist_shares.py` |
 | SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh` |
 | Scan chains | at most 400 flops, within 10% | 30 x 382-383 per slice, 13 x 389-390 | run 003 |
-| Static IR drop | 3% at 1.25 x full load | not measured | needs routing |
-| Idle and two-slice power | 15% and 38% of full load | not measured | needs routing |
-| Cells | about 27,000 per slice, 14,000 at the top | 41,598 per slice, 12,352 at the top | run 001, run 003 |
+| Static IR drop, slice share | 0.6% at full load | 0.691% (open) | run 005 |
+| Static IR drop, engine share | 1.8% at full load | not measured yet | |
+| Full-load power, one slice | | 45.7 mW (37.9 mW in SRAMs) | run 005 |
+| Idle and two-slice power | 15% and 38% of full load | not measured yet | |
+| Cells | about 27,000 per slice, 14,000 at the top | 41,958 per slice, 12,352 at the top | run 005, run 001 |
 
 ## Using it
 
