@@ -67,17 +67,21 @@ Views
 
 ``make`` builds every view from committed files into ``build/``.
 
-==========================  ===================================================
-Target                      Result
-==========================  ===================================================
-``make synth-slice``        slice netlist and its flow constraints
-``make synth-engine``       engine netlist with the slice as a black box
-``make place-engine``       both levels placed, with the slice's LEF and its
-                            slow and fast timing views
-``make signoff``            both levels through the flow and the sign-off
-                            command
-==========================  ===================================================
+==============================  ===================================================
+Target                          Result
+==============================  ===================================================
+``make synth-slice``            slice netlist and its flow constraints
+``make synth-engine``           engine netlist with the slice as a black box
+``make place-engine``           both levels placed, after the slice is routed and
+                                its LEF and per-corner timing views are written
+``make layout-slice-final``     slice routed, filled and streamed to GDS
+``make layout-engine-final``    engine routed and streamed to GDS with the slices
+``make signoff``                both levels to GDS, the sign-off command on each,
+                                and the project's own checks
+==============================  ===================================================
 
-The GDS, routed netlists, SPEF and final views of both levels come from the
-routing stages, which are not complete yet. Their state is in ``runs/`` and
+The slice's views are written one corner per session from the routed
+database. The outlines above are those of the placed slice; the routed slice
+is 152.064 um wide, and the routed engine 635.256 by 431.730 um (runs 004 and
+005). Neither level is signed off yet; the open items are in
 ``signoff/pending``.
