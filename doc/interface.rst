@@ -10,14 +10,14 @@ format is in :doc:`coding`.
 Clocks and resets
 -----------------
 
-=============  =====  ======================================================================
-Port           Dir    Function
-=============  =====  ======================================================================
-``clk``        in     core clock, 943 ps (``core_clk``)
-``axil_clk``   in     AXI4-Lite clock, ``clk`` divided by two; its rising edges are rising edges of ``clk``
-``rst_n``      in     core reset, active low, asynchronous
-``axil_rst_n`` in     AXI4-Lite reset, active low, asynchronous
-=============  =====  ======================================================================
+==============  ===  =====================================================================================
+Port            Dir  Function
+==============  ===  =====================================================================================
+``clk``         in   core clock, 943 ps (``core_clk``)
+``axil_clk``    in   AXI4-Lite clock, ``clk`` divided by two; its rising edges are rising edges of ``clk``
+``rst_n``       in   core reset, active low, asynchronous
+``axil_rst_n``  in   AXI4-Lite reset, active low, asynchronous
+==============  ===  =====================================================================================
 
 Each reset pin feeds a two-stage synchronizer that asserts at once and releases
 on its own clock, followed by two ordinary flops in the same domain. All logic
@@ -29,15 +29,15 @@ the synchronizers are bypassed and the pin drives the reset directly.
 Literal stream
 --------------
 
-===================== ===== ==========================================================
-Port                  Dir   Function
-===================== ===== ==========================================================
-``s_lit_tdata[255:0]``  in  literal bytes, byte ``b`` in bits ``8b+7:8b``
-``s_lit_tkeep[31:0]``   in  valid bytes of the beat
-``s_lit_tlast``         in  last beat of a block
-``s_lit_tvalid``        in  beat valid
-``s_lit_tready``        out beat taken when high with ``s_lit_tvalid``
-===================== ===== ==========================================================
+======================  ===  =============================================
+Port                    Dir  Function
+======================  ===  =============================================
+``s_lit_tdata[255:0]``  in   literal bytes, byte ``b`` in bits ``8b+7:8b``
+``s_lit_tkeep[31:0]``   in   valid bytes of the beat
+``s_lit_tlast``         in   last beat of a block
+``s_lit_tvalid``        in   beat valid
+``s_lit_tready``        out  beat taken when high with ``s_lit_tvalid``
+======================  ===  =============================================
 
 A block ends at a beat with ``s_lit_tlast`` or when it reaches 4,096 bytes.
 A longer packet therefore continues as the next block. ``s_lit_tkeep`` must be
@@ -50,15 +50,15 @@ engine takes at most one beat every two cycles, because the slice links move
 Encoded stream
 --------------
 
-===================== ===== ==========================================================
-Port                  Dir   Function
-===================== ===== ==========================================================
-``m_enc_tdata[255:0]``  out two frame words, the earlier in bits 127:0
-``m_enc_tkeep[31:0]``   out all ones, or ``0x0000ffff`` on the last beat of a frame of odd length
-``m_enc_tlast``         out last beat of a frame
-``m_enc_tvalid``        out beat valid
-``m_enc_tready``        in  beat taken when high with ``m_enc_tvalid``
-===================== ===== ==========================================================
+======================  ===  =====================================================================
+Port                    Dir  Function
+======================  ===  =====================================================================
+``m_enc_tdata[255:0]``  out  two frame words, the earlier in bits 127:0
+``m_enc_tkeep[31:0]``   out  all ones, or ``0x0000ffff`` on the last beat of a frame of odd length
+``m_enc_tlast``         out  last beat of a frame
+``m_enc_tvalid``        out  beat valid
+``m_enc_tready``        in   beat taken when high with ``m_enc_tvalid``
+======================  ===  =====================================================================
 
 Each frame is one packet. Frames leave in the order in which their blocks were
 accepted, and the block sequence number in each header counts blocks from 0
@@ -86,27 +86,27 @@ The port follows AXI4-Lite with 12-bit addresses and 32-bit data, without
 write (address and data) and a read are both presented in the same cycle, the
 write is taken first and the read returns the value after the write.
 
-=============================  ====  ======================================
-Port                           Dir   Function
-=============================  ====  ======================================
-``s_axil_awaddr[11:0]``        in    write address
-``s_axil_awvalid``             in
-``s_axil_awready``             out
-``s_axil_wdata[31:0]``         in    write data
-``s_axil_wstrb[3:0]``          in    byte enables
-``s_axil_wvalid``              in
-``s_axil_wready``              out
-``s_axil_bresp[1:0]``          out   write response
-``s_axil_bvalid``              out
-``s_axil_bready``              in
-``s_axil_araddr[11:0]``        in    read address
-``s_axil_arvalid``             in
-``s_axil_arready``             out
-``s_axil_rdata[31:0]``         out   read data
-``s_axil_rresp[1:0]``          out   read response
-``s_axil_rvalid``              out
-``s_axil_rready``              in
-=============================  ====  ======================================
+=======================  ===  ==============
+Port                     Dir  Function
+=======================  ===  ==============
+``s_axil_awaddr[11:0]``  in   write address
+``s_axil_awvalid``       in
+``s_axil_awready``       out
+``s_axil_wdata[31:0]``   in   write data
+``s_axil_wstrb[3:0]``    in   byte enables
+``s_axil_wvalid``        in
+``s_axil_wready``        out
+``s_axil_bresp[1:0]``    out  write response
+``s_axil_bvalid``        out
+``s_axil_bready``        in
+``s_axil_araddr[11:0]``  in   read address
+``s_axil_arvalid``       in
+``s_axil_arready``       out
+``s_axil_rdata[31:0]``   out  read data
+``s_axil_rresp[1:0]``    out  read response
+``s_axil_rvalid``        out
+``s_axil_rready``        in
+=======================  ===  ==============
 
 Responses are OKAY (0), SLVERR (2) for a request that the core reset cut
 short, and DECERR (3) for an address outside the map. A read with DECERR or
@@ -173,14 +173,14 @@ ends waits for its ready and then completes normally.
 Test ports
 ----------
 
-==================  ====  ======================================================
-Port                Dir   Function
-==================  ====  ======================================================
-``scan_en``         in    shift enable; opens every clock gate
-``test_mode``       in    bypasses the reset synchronizers; low in functional use
-``scan_in[K-1:0]``  in    one input per chain
-``scan_out[K-1:0]`` out   one output per chain
-==================  ====  ======================================================
+===================  ===  =======================================================
+Port                 Dir  Function
+===================  ===  =======================================================
+``scan_en``          in   shift enable; opens every clock gate
+``test_mode``        in   bypasses the reset synchronizers; low in functional use
+``scan_in[K-1:0]``   in   one input per chain
+``scan_out[K-1:0]``  out  one output per chain
+===================  ===  =======================================================
 
 ``K`` is eight times the slice's chain count plus the engine's own chains
 (see :doc:`plan`). In functional use ``scan_en`` and ``test_mode`` are low.
@@ -191,32 +191,32 @@ Slice ports
 Every slice port is registered inside the slice, and the engine registers it on
 its side as well. ``LANES`` is a parameter from 1 to 3 (2 here).
 
-======================  ====  ================================================================
-Port                    Dir   Function
-======================  ====  ================================================================
-``clk``                 in    gated core clock from the engine
-``rst_n``               in    synchronous reset, active low, registered in the engine
-``in_valid``            in    a word of the current block is on ``in_data``
-``in_data[127:0]``      in    16 block bytes
-``in_bytes[4:0]``       in    valid bytes of the word, 1 to 16, fewer than 16 only with ``in_last``
-``in_last``             in    last word of the block
-``in_mode[1:0]``        in    coder mode, valid with every word of the block
-``in_seq[15:0]``        in    block sequence number, valid with every word
-``in_credit``           out   one-cycle pulse when an input slot is freed
-``out_valid``           out   a frame word is on ``out_data``
-``out_data[127:0]``     out   frame word
-``out_last``            out   last word of the frame
-``out_credit``          in    one-cycle pulse allowing one more frame word
-``ctl_slice_id[2:0]``   in    static slice index, written into each frame header
-``sts_idle``            out   no block held in any phase and nothing left to send
-``sts_coder_valid``     out   one-cycle pulse when the coder of a block is chosen
-``sts_coder[1:0]``      out   that coder, as in the frame header
-``sts_build[11:0]``     out   cycles that the build took, without any wait for the code tables, with ``sts_coder_valid``
-``scan_en``             in    shift enable
-``test_mode``           in    test mode
-``scan_in[C-1:0]``      in    chain inputs
-``scan_out[C-1:0]``     out   chain outputs
-======================  ====  ================================================================
+=====================  ===  ==========================================================================================
+Port                   Dir  Function
+=====================  ===  ==========================================================================================
+``clk``                in   gated core clock from the engine
+``rst_n``              in   synchronous reset, active low, registered in the engine
+``in_valid``           in   a word of the current block is on ``in_data``
+``in_data[127:0]``     in   16 block bytes
+``in_bytes[4:0]``      in   valid bytes of the word, 1 to 16, fewer than 16 only with ``in_last``
+``in_last``            in   last word of the block
+``in_mode[1:0]``       in   coder mode, valid with every word of the block
+``in_seq[15:0]``       in   block sequence number, valid with every word
+``in_credit``          out  one-cycle pulse when an input slot is freed
+``out_valid``          out  a frame word is on ``out_data``
+``out_data[127:0]``    out  frame word
+``out_last``           out  last word of the frame
+``out_credit``         in   one-cycle pulse allowing one more frame word
+``ctl_slice_id[2:0]``  in   static slice index, written into each frame header
+``sts_idle``           out  no block held in any phase and nothing left to send
+``sts_coder_valid``    out  one-cycle pulse when the coder of a block is chosen
+``sts_coder[1:0]``     out  that coder, as in the frame header
+``sts_build[11:0]``    out  cycles that the build took, without any wait for the code tables, with ``sts_coder_valid``
+``scan_en``            in   shift enable
+``test_mode``          in   test mode
+``scan_in[C-1:0]``     in   chain inputs
+``scan_out[C-1:0]``    out  chain outputs
+=====================  ===  ==========================================================================================
 
 Input link
 ~~~~~~~~~~

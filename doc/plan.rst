@@ -46,20 +46,20 @@ output link plus the credit round trip, so the merger is not the limit.
 Slice
 -----
 
-=================  ==============================================================  ==========================
-Unit               Function                                                        Memories (LANES = 2)
-=================  ==============================================================  ==========================
-``enc_link_in``    registers the input link, writes words into a free input slot
-``enc_input_buffer``  two block slots striped over four SRAMs, arbitrated reads      4 x ``fakeram_256x64``
-``enc_count_feed``    reads a lane's segment and feeds its histogram, per lane
-``enc_histogram``  256 16-bit counts per lane, read-modify-write with forwarding   ``fakeregfile_64x64`` per lane
-``enc_builder``    code lengths, frequencies, reciprocals, prices, table writes    works in the histogram files
-``enc_lane``       Huffman or four interleaved rANS states, per lane               ``fakeram_256x64`` code table per lane
-``enc_packer``     merges up to two bytes per lane per cycle into the output slot  2 x ``fakeram_256x64`` per lane
+=========================================================================  ==============================================================  ======================================
+Unit                                                                       Function                                                        Memories (LANES = 2)
+=========================================================================  ==============================================================  ======================================
+``enc_link_in``                                                            registers the input link, writes words into a free input slot
+``enc_input_buffer``                                                       two block slots striped over four SRAMs, arbitrated reads       4 x ``fakeram_256x64``
+``enc_count_feed``                                                         reads a lane's segment and feeds its histogram, per lane
+``enc_histogram``                                                          256 16-bit counts per lane, read-modify-write with forwarding   ``fakeregfile_64x64`` per lane
+``enc_builder``                                                            code lengths, frequencies, reciprocals, prices, table writes    works in the histogram files
+``enc_lane``                                                               Huffman or four interleaved rANS states, per lane               ``fakeram_256x64`` code table per lane
+``enc_packer``                                                             merges up to two bytes per lane per cycle into the output slot  2 x ``fakeram_256x64`` per lane
 ``enc_table_copy`` packs a block's table header into an idle output slot
-``enc_link_out``   frame header, table, lane streams, raw lanes, 128-bit output
+``enc_link_out``                                                           frame header, table, lane streams, raw lanes, 128-bit output
 ``enc_slice_ctrl`` block phases, slot bookkeeping, clock and SRAM enables
-=================  ==============================================================  ==========================
+=========================================================================  ==============================================================  ======================================
 
 With ``LANES`` at 1 the slice keeps two histogram files, because the builder
 needs both as working store. The SRAM count is 4 + 3 ``LANES`` + max(2,
@@ -142,28 +142,46 @@ in its own registers. It never uses a code table as working store. The table
 gives each step's budget and the cycles measured by the builder's unit bench
 for ``n = 256`` present symbols.
 
-==  ======================================================================  ======  ==========
-#   Step                                                                    Budget  Measured
-==  ======================================================================  ======  ==========
-1   Read every file, sum the counts into file 0, clear file 1                  70      68
-2   Count of counts: for each count 1 to 255, the number of symbols with
-    that count, read-modify-write into file 1; counts of 256 and more go to
-    a 16-entry sorted register list. The unadjusted frequencies and their
-    sum come out of the same pass                                             270     267
-3   Compact the count-of-counts table in place into 16-bit runs (value,
-    multiplicity) and append the large counts: the sorted leaf weights        110      74
-4   Package-merge on runs of equal weight: eleven level stages in a
-    pipeline, each with a two-entry queue and its own leaf reader sharing
-    file 1's read port; each run carries the leaf counts of the levels
-    below it, so ``a[j]`` is read off at the end                              950     519 to 907
-5   Thresholds: one scan over the runs gives each level's threshold and
-    the count of each length                                                   80      37 to 72
-6   Table pass: lengths, canonical codes, frequencies with the deficit,
-    cumulative frequencies, reciprocals from a pipelined divider, prices,
-    table writes, clearing both files                                         300     282
-7   Choose the coder                                                            4       3
-    Total                                                                   1,784   1,745 (longest found)
-==  ======================================================================  ======  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 4 70 10 16
+
+   * - #
+     - Step
+     - Budget
+     - Measured
+   * - 1
+     - Read every file, sum the counts into file 0, clear file 1
+     - 70
+     - 68
+   * - 2
+     - Count of counts: for each count 1 to 255, the number of symbols with that count, read-modify-write into file 1; counts of 256 and more go to a 16-entry sorted register list. The unadjusted frequencies and their sum come out of the same pass
+     - 270
+     - 267
+   * - 3
+     - Compact the count-of-counts table in place into 16-bit runs (value, multiplicity) and append the large counts: the sorted leaf weights
+     - 110
+     - 74
+   * - 4
+     - Package-merge on runs of equal weight: eleven level stages in a pipeline, each with a two-entry queue and its own leaf reader sharing file 1's read port; each run carries the leaf counts of the levels below it, so ``a[j]`` is read off at the end
+     - 950
+     - 519 to 907
+   * - 5
+     - Thresholds: one scan over the runs gives each level's threshold and the count of each length
+     - 80
+     - 37 to 72
+   * - 6
+     - Table pass: lengths, canonical codes, frequencies with the deficit, cumulative frequencies, reciprocals from a pipelined divider, prices, table writes, clearing both files
+     - 300
+     - 282
+   * - 7
+     - Choose the coder
+     - 4
+     - 3
+   * - \ 
+     - Total
+     - 1,784
+     - 1,745 (longest found)
 
 A plan that stopped the level pipeline after ``2n - 2`` items at level 1 and
 read each level's leaf count there gives wrong lengths, because the deeper
