@@ -139,3 +139,12 @@ signoff: layout-slice-final layout-engine-final layout-check-slice layout-check-
 	$(PYTHON) scripts/netlist_shares.py build/signoff/slice/layout/final.v --top enc_slice
 
 FORCE:
+
+# picture of the routed slice for the documents
+pictures-routed:
+	mkdir -p build/layout
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/6_final.def IMAGE=build/layout/slice_routed.png WIDTH=480 \
+		LEFS="$(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl
