@@ -9,3 +9,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,fc39b8e,engine,global route,90.8,0,5.0,3,,2641,placed +95.6 ps; hold +14.5 ps slow and +5.0 ps fast
 005,127c100,slice,final,18.4,0,2.6,0,0,7999.3,first route; unbounded tree; sign-off +23.7 ps setup +2.4 ps hold; FAIL on port buffers
 005,a4e392d,slice,final,19.1,0,8.7,0,0,8122.4,tree skew bound 15 ps; 2 port buffers; sign-off +26.5 ps setup +8.4 ps hold; FAIL on IR drop 0.691%
+004,5e9ddd4,engine,final,90.0,0,16.3,45,0,3489,flow timing on extracted wires; slices from run 005 views; whole sign-off run not finished in this record
