@@ -63,3 +63,31 @@ have no layout allowed empty. The overflow is on edges that still have free
 tracks, and the detailed route is clean. The 4,660 hold buffers raise it.
 Nearly nine in ten of them lie on scan shift paths, into the engine's own
 flops or the slices' scan inputs.
+
+Sign-off
+--------
+
+The whole sign-off ran on the final layout after the slice's own run had
+ended. It was stopped after 35 minutes, with drc at 22 of its 564 windows
+(about two a minute) and mutants unfinished, so it gave no verdict. Levels
+would fail in any case, because the slice's own run fails on ir.
+
+=============================  ===============  ========================================
+Figure                         Flow, final      Sign-off
+=============================  ===============  ========================================
+Setup, func, SS                +90.0 ps         +82.2 ps
+Hold, func, SS and FF          +18.0, +16.3 ps  +21.2, +14.9 ps
+Output setup, func, SS         not timed        -236.9 ps (slice scan_out to scan_out)
+Removal, shift, SS             not timed        -115.6 ps (resets into synchronizers)
+Hold, shift, SS                not timed        -7.6 ps (rst_n through the bypass)
+Slew on two stream inputs      \-               375 ps against 320 ps at SS
+IR drop, VDD and VSS           \-               6.22%, 5.50% against 1.8%
+=============================  ===============  ========================================
+
+Structure, electrical, slack and ir failed. Placement, size, design, grid,
+equiv, macros, parasitics, corners, crossings, power, routing, coverage,
+exceptions, bench, constrained, clocks, sdc, rtl, gatesim and lvs passed.
+The failing items and their causes are listed in ``signoff/pending``. The
+three slack items come from paths that the flow's constraints set aside
+(scan outputs for setup, both resets for hold), and the IR drop comes from
+the eight slices' 366 mW on the M7 to M9 grid, fed at one point per bump.

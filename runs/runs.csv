@@ -9,4 +9,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,fc39b8e,engine,global route,90.8,0,5.0,3,,2641,placed +95.6 ps; hold +14.5 ps slow and +5.0 ps fast
 005,127c100,slice,final,18.4,0,2.6,0,0,7999.3,first route; unbounded tree; sign-off +23.7 ps setup +2.4 ps hold; FAIL on port buffers
 005,a4e392d,slice,final,19.1,0,8.7,0,0,8122.4,tree skew bound 15 ps; 2 port buffers; sign-off +26.5 ps setup +8.4 ps hold; FAIL on IR drop 0.691%
-004,5e9ddd4,engine,final,90.0,0,16.3,45,0,3489,flow timing on extracted wires; slices from run 005 views; whole sign-off run not finished in this record
+004,5e9ddd4,engine,placement,69.8,0,11.1,,,3134.6,placed again on the routed slice's views; hold +32.2 ps slow
+004,5e9ddd4,engine,clock tree,20.1,0,4.9,,,3400.3,slice gates held at the spine's middle; axil_clk 13 delay stages
+004,5e9ddd4,engine,global route,81.5,0,24.6,64,,3490.3,45 edges over after repair; all with free tracks
+004,5e9ddd4,engine,final,90.0,0,16.3,45,0,3489,flow timing on extracted wires; slices from run 005 views; sign-off +82.2 ps setup +14.9 ps hold; FAIL on structure; electrical; scan_out and reset slack; IR drop 6.22%; drc not finished
