@@ -12,21 +12,23 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 ![Engine placed: eight slices in two rows around the spine](doc/pictures/engine_placed.png)
 
 **Status: not signed off.** Both levels are routed to GDS. The slice's whole
-sign-off run passes every check but the static IR drop (0.691% against 0.6%);
-the engine's whole sign-off run has not finished yet. Open items stand in
-`signoff/pending`, and `runs/` holds the record of each run.
+sign-off run passes every check but the static IR drop (0.691% against 0.6%).
+The engine's whole sign-off run was stopped in its DRC step and had failed on
+IR drop (6.22% against 1.8%), scan-output and shift-mode reset slack, two
+long input wires and unbuffered ports. Open items stand in `signoff/pending`,
+and `runs/` holds the record of each run.
 
 ## Targets and results
 
 Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties. Slice timing,
 power and IR come from its whole sign-off run (run 005 in `runs/`, RTL of
-commit `a4e392d`); engine timing from the flow on extracted wires after
-routing (run 004); throughput from the bench on the RTL.
+commit `a4e392d`), the engine's from its stopped sign-off run (run 004,
+commit `5e9ddd4`); throughput from the bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slice | 943 ps | setup +26.5 ps, hold +8.4 ps (sign-off, all corners) | run 005 |
-| Core clock, engine | 943 ps | setup +31.8 ps slow, hold +17.8 ps fast (flow, routed) | run 004 |
+| Core clock, engine | 943 ps | functional setup +82.2 ps, hold +14.9 ps (sign-off); scan outputs -236.9 ps (open) | run 004 |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
 | SLVT share | at most 25% | slice 5.4% (routed), engine 0.6% (synthesis) | `scripts/netlist_shares.py` |
@@ -36,7 +38,7 @@ routing (run 004); throughput from the bench on the RTL.
 | SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh` |
 | Scan chains | at most 400 flops, within 10% | 30 x 382-383 per slice, 13 x 389-390 | run 003 |
 | Static IR drop, slice share | 0.6% at full load | 0.691% (open) | run 005 |
-| Static IR drop, engine share | 1.8% at full load | not measured yet | |
+| Static IR drop, engine share | 1.8% at full load | 6.22% (open) | run 004 |
 | Full-load power, one slice | | 45.7 mW (37.9 mW in SRAMs) | run 005 |
 | Idle and two-slice power | 15% and 38% of full load | not measured yet | |
 | Cells | about 27,000 per slice, 14,000 at the top | 41,958 per slice, 12,352 at the top | run 005, run 001 |
