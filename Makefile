@@ -27,7 +27,7 @@ ENGINE_CONSTRAINTS = constraints/engine_func.sdc
 include tools/synthesis.mk
 -include flow/flow.mk
 
-.PHONY: all rtl-lint model-check cases bench synth-slice synth-engine eqcheck-slice eqcheck-slice-placed \
+.PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
 	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan ci signoff \
 	signoff-design-slice signoff-design-engine FORCE
 
@@ -91,9 +91,9 @@ $(ENGINE_NETLIST): $(ENGINE_SYNTH_DIR)/inputs.sum
 	cat $(ENGINE_SYNTH_DIR)/counts.txt
 
 # equivalence with the RTL
-eqcheck-slice: build/slice/eqcheck/synth.pass
-build/slice/eqcheck/synth.pass: $(SLICE_NETLIST) tools/equivalence.sh
-	$(call equivalence,build/slice/eqcheck/synth,enc_slice,$(SLICE_NETLIST),$(SLICE_SYNTH_DIR)/hints,,$(SLICE_RTL))
+equivalence-slice: build/slice/equivalence/synth.pass
+build/slice/equivalence/synth.pass: $(SLICE_NETLIST) tools/equivalence.sh
+	$(call equivalence,build/slice/equivalence/synth,enc_slice,$(SLICE_NETLIST),$(SLICE_SYNTH_DIR)/hints,,$(SLICE_RTL))
 	touch $@
 
 # the netlist of the global placement, with scan stitched and taps left out
@@ -101,9 +101,9 @@ SLICE_PLACED_NETLIST = $(SLICE_RESULTS)/3_3_place_gp.v
 $(SLICE_PLACED_NETLIST): $(SLICE_RESULTS)/3_3_place_gp.odb scripts/write_netlist.tcl
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_place_gp_netlist
 
-eqcheck-slice-placed: build/slice/eqcheck/placed.pass
-build/slice/eqcheck/placed.pass: $(SLICE_PLACED_NETLIST) tools/equivalence.sh scripts/netlist_drop_ports.py
-	$(call equivalence,build/slice/eqcheck/placed,enc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH_DIR)/hints,--scan,$(SLICE_RTL))
+equivalence-slice-placed: build/slice/equivalence/placed.pass
+build/slice/equivalence/placed.pass: $(SLICE_PLACED_NETLIST) tools/equivalence.sh scripts/netlist_drop_ports.py
+	$(call equivalence,build/slice/equivalence/placed,enc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH_DIR)/hints,--scan,$(SLICE_RTL))
 	touch $@
 
 # layout, by the flow's own targets
@@ -127,7 +127,7 @@ signoff-design-engine:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants --out build/signoff_design/engine -j $(THREADS)
 
 ci:
-	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice eqcheck-slice-placed \
+	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice equivalence-slice-placed \
 		early-slice early-engine check-floorplan
 
 # every level through the flow and a whole sign-off run each, slice first
