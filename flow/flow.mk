@@ -61,31 +61,42 @@ $(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
 	cp $< $@
 	rm -f $(@D)/1_synth.odb
 
-# the flow's hooks are no prerequisites of its stages, so a changed hook restarts its stage here
-$(SLICE_LAYOUT)/floorplan.inputs: flow/slice/config.mk $(LAYOUT_SCRIPTS)/slice_outline.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl
+# the flow's hooks are no prerequisites of its stages: a stage restarts here when the content
+# of its hooks or settings changes, not their dates
+hook_stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_LAYOUT)/floorplan.sum: FORCE
+	$(call hook_stamp,flow/slice/config.mk $(addprefix $(LAYOUT_SCRIPTS)/,slice_outline.tcl slice_macros.tcl \
+		taps.tcl slice_grid.tcl scan_swap.tcl) tools/layout.mk,$(LAYOUT_DONT_USE))
+$(SLICE_LAYOUT)/floorplan.inputs: $(SLICE_LAYOUT)/floorplan.sum
 	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
-	mkdir -p $(@D)
 	touch $@
 
-$(SLICE_LAYOUT)/place.inputs: $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/slice_pins.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl
+$(SLICE_LAYOUT)/place.sum: FORCE
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl slice_pins.tcl place_repair.tcl))
+$(SLICE_LAYOUT)/place.inputs: $(SLICE_LAYOUT)/place.sum
 	rm -f $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
-	mkdir -p $(@D)
 	touch $@
 
-$(SLICE_LAYOUT)/cts.inputs: $(LAYOUT_SCRIPTS)/cts_prepare.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl \
-		tools/layout_settings.tcl tools/layout.mk
+$(SLICE_LAYOUT)/cts.sum: FORCE
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts_repair.tcl) tools/layout_settings.tcl)
+$(SLICE_LAYOUT)/cts.inputs: $(SLICE_LAYOUT)/cts.sum
 	rm -f $(SLICE_RESULTS)/4_1_cts.odb
-	mkdir -p $(@D)
 	touch $@
 
-$(ENGINE_LAYOUT)/floorplan.inputs: flow/engine/config.mk $(LAYOUT_SCRIPTS)/engine_outline.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl
-	rm -f $(ENGINE_RESULTS)/2_1_floorplan.odb
-	mkdir -p $(@D)
+$(ENGINE_LAYOUT)/floorplan.sum: FORCE
+	$(call hook_stamp,flow/engine/config.mk $(addprefix $(LAYOUT_SCRIPTS)/,engine_outline.tcl engine_macros.tcl \
+		taps.tcl engine_grid.tcl scan_swap.tcl) tools/layout.mk $(addprefix $(SLICE_ABSTRACT)/,enc_slice.lef \
+		enc_slice_slow.lib enc_slice_typical.lib enc_slice_fast.lib),$(LAYOUT_DONT_USE))
+$(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
+	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(ENGINE_LAYOUT)/place.inputs: $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/engine_pins.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl
+$(ENGINE_LAYOUT)/place.sum: FORCE
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl place_repair.tcl))
+$(ENGINE_LAYOUT)/place.inputs: $(ENGINE_LAYOUT)/place.sum
 	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
-	mkdir -p $(@D)
 	touch $@
 
 layout-slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_LAYOUT)/floorplan.inputs
