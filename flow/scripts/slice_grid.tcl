@@ -14,7 +14,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the M5 straps cross the memories' M4 supply pins
+# M5 straps at a quarter of the core pitch cross the memories' M4 supply pins, so that
+# each register file, 8.36 um wide, gets at least three pairs of them and not one or two
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
