@@ -51,22 +51,27 @@ set_input_delay {*}$axil 0 [get_ports axil_rst_n]
 set resets [get_ports {rst_n axil_rst_n}]
 # both resets are asynchronous pins, bounded at one core period into their synchronizers
 set_max_delay 943 -ignore_clock_latency -from $resets
-# the synchronizers release on their own clock, so the pins have no hold check
-set_false_path -hold -from $resets
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # the synchronizers release on their own clock, so the pins have no hold check in
+  # functional mode; the flow keeps the check, so that removal and hold from the pins
+  # are repaired as the shift mode times them, where test mode bypasses the synchronizers
+  set_false_path -hold -from $resets
+}
 
-# test ports, static in functional use; scan ports keep 40% of the period as in shift
+# test ports, static in functional use; scan inputs keep 40% of the period as in shift
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 0 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$core -max 377.2 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 377.2 [get_ports scan_out]
+# scan outputs carry the chains' last flops; the tester reads them only in shift mode, at
+# 40% of the scan period, so at the core clock they take the whole period with no outside budget
+set_output_delay {*}$core -max 0 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  # with scan_en free in the flow, shift paths from and to the scan ports are
-  # also timed at the core period; they run at 10 ns, which the shift mode
-  # times, so the flow repairs only their hold
+  # with scan_en free in the flow, shift paths from the scan ports are also timed
+  # at the core period; they run at 10 ns, which the shift mode times, so the flow
+  # repairs only their hold
   set_false_path -setup -from [get_ports {scan_en scan_in}]
-  set_false_path -setup -to [get_ports scan_out]
 }
