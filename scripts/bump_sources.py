@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bump sources of the engine, one point on the M9 strap under each bump, into its sign-off configuration."""
+"""Write the bump sources of the engine, one point on the middle M9 strap under each bump, into its sign-off configuration."""
 
 import argparse
 import re
@@ -69,16 +69,42 @@ def die_area(path):
     return numbers
 
 
+def bundles(straps, pitch, nets):
+    """Group the straps into bump columns: neighbouring straps of one net, closer than half a
+    pitch, form one column. The whole columns set the bumps' phase, and each column is
+    represented by its strap at that phase, so that a column cut short at the core's edge
+    keeps its bump where the others have theirs."""
+    ordered = sorted((x, net, y1, y2) for net in nets for x, y1, y2 in straps[net])
+    groups = []
+    for strap in ordered:
+        if groups and strap[1] == groups[-1][-1][1] and strap[0] - groups[-1][-1][0] < pitch / 2:
+            groups[-1].append(strap)
+        else:
+            groups.append([strap])
+    if not groups:
+        return []
+    whole = max(len(group) for group in groups)
+    phases = sorted(group[len(group) // 2][0] % pitch for group in groups if len(group) == whole)
+    phase = phases[len(phases) // 2]
+    columns = []
+    for group in groups:
+        at_phase = [strap for strap in group if abs((strap[0] - phase + pitch / 2) % pitch - pitch / 2) < 0.01]
+        if len(at_phase) != 1:
+            raise ValueError(f"the column of straps at {group[0][0]:.3f} um has no strap at the bumps' phase")
+        columns.append(at_phase[0])
+    return columns
+
+
 def bumps(straps, die, pitch, nets):
-    """One source point for each bump, on the strap under it."""
-    columns = sorted((x, net, y1, y2) for net in nets for x, y1, y2 in straps[net])
+    """One source point for each bump, on the middle strap of the column under it."""
+    columns = bundles(straps, pitch, nets)
     if len(columns) < 2:
-        raise ValueError("fewer than two straps found")
+        raise ValueError("fewer than two strap columns found")
     for (x, net, _, _), (next_x, next_net, _, _) in zip(columns, columns[1:]):
         if abs(next_x - x - pitch) > 0.01:
-            raise ValueError(f"straps at {x:.3f} and {next_x:.3f} um are not {pitch} um apart")
+            raise ValueError(f"columns at {x:.3f} and {next_x:.3f} um are not {pitch} um apart")
         if net == next_net:
-            raise ValueError(f"straps at {x:.3f} and {next_x:.3f} um are both {net}")
+            raise ValueError(f"columns at {x:.3f} and {next_x:.3f} um are both {net}")
 
     # rows centred on the die, as many as the shortest strap holds
     bottom = max(y1 for _, _, y1, _ in columns)
@@ -98,6 +124,23 @@ def bumps(straps, die, pitch, nets):
     return points, rows
 
 
+def generated_lines(layer, points):
+    lines = [MARK]
+    for net, spots in points.items():
+        entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in spots)
+        lines.append(f"sources.{net} = [{entries}]")
+    return lines
+
+
+def check(config, layer, points):
+    """The configuration must hold exactly the sources that the DEF gives."""
+    with open(config) as handle:
+        lines = handle.read().splitlines()
+    held = [line for line in lines if line == MARK or line.startswith("sources.")]
+    if held != generated_lines(layer, points):
+        raise ValueError(f"the sources in {config} differ from those of the DEF; run without --check to rewrite them")
+
+
 def rewrite(config, layer, points):
     with open(config) as handle:
         lines = handle.read().splitlines()
@@ -107,11 +150,7 @@ def rewrite(config, layer, points):
     end = lines.index("[power]") + 1
     while end < len(lines) and lines[end].strip() and not lines[end].startswith("["):
         end += 1
-    generated = [MARK]
-    for net, spots in points.items():
-        entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in spots)
-        generated.append(f"sources.{net} = [{entries}]")
-    lines[end:end] = generated
+    lines[end:end] = generated_lines(layer, points)
     with open(config, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -123,17 +162,21 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--check", action="store_true", help="compare with the configuration, and change nothing")
     options = parser.parse_args()
 
     try:
         straps = read_straps(options.def_file, options.layer, options.nets)
         points, rows = bumps(straps, die_area(options.def_file), options.pitch, options.nets)
-        rewrite(options.config, options.layer, points)
+        if options.check:
+            check(options.config, options.layer, points)
+        else:
+            rewrite(options.config, options.layer, points)
     except ValueError as error:
         print(f"bump_sources: {error}", file=sys.stderr)
         return 1
     for net, spots in points.items():
-        print(f"{net}: {len(spots)} bumps on {len(spots) // len(rows)} straps, rows {rows[0]:.3f} to {rows[-1]:.3f} um")
+        print(f"{net}: {len(spots)} bumps in {len(spots) // len(rows)} columns, rows {rows[0]:.3f} to {rows[-1]:.3f} um")
     return 0
 
 
