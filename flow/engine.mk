@@ -3,25 +3,35 @@ ENGINE_ROUTE_FLOW = $(ENGINE_FLOW) SLICE_GDS=$(SLICE_GDS)
 
 .PHONY: layout-engine-route layout-engine-final
 
-# the flow's hooks are no prerequisites of its stages, so a changed hook restarts its stage here
-$(ENGINE_LAYOUT)/cts.inputs: $(LAYOUT_SCRIPTS)/engine_cts_prepare.tcl $(LAYOUT_SCRIPTS)/engine_cts_repair.tcl \
-		tools/layout_settings.tcl
+# the flow's hooks are no prerequisites of its stages: a stage restarts when their content changes
+$(ENGINE_LAYOUT)/cts.sum: FORCE
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,engine_cts_prepare.tcl engine_cts_repair.tcl) \
+		tools/layout_settings.tcl)
+$(ENGINE_LAYOUT)/cts.inputs: $(ENGINE_LAYOUT)/cts.sum
 	rm -f $(ENGINE_RESULTS)/4_1_cts.odb
-	mkdir -p $(@D)
 	touch $@
 
-$(ENGINE_LAYOUT)/route.inputs: tools/routed_repair.tcl
+$(ENGINE_LAYOUT)/grt.sum: FORCE
+	$(call hook_stamp,$(LAYOUT_SCRIPTS)/engine_stream_ndr.tcl)
+$(ENGINE_LAYOUT)/grt.inputs: $(ENGINE_LAYOUT)/grt.sum
+	rm -f $(ENGINE_RESULTS)/5_1_grt.odb
+	touch $@
+
+$(ENGINE_LAYOUT)/route.sum: FORCE
+	$(call hook_stamp,tools/routed_repair.tcl)
+$(ENGINE_LAYOUT)/route.inputs: $(ENGINE_LAYOUT)/route.sum
 	rm -f $(ENGINE_RESULTS)/5_2_route.odb
-	mkdir -p $(@D)
 	touch $@
 
-$(ENGINE_LAYOUT)/final.inputs: $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
+$(ENGINE_LAYOUT)/final.sum: FORCE
+	$(call hook_stamp,$(LAYOUT_SCRIPTS)/engine_layer_rc.tcl $(SLICE_GDS))
+$(ENGINE_LAYOUT)/final.inputs: $(ENGINE_LAYOUT)/final.sum
 	rm -f $(ENGINE_RESULTS)/6_1_fill.odb
-	mkdir -p $(@D)
 	touch $@
 
 # clock tree, global and detailed routing, fill
-layout-engine-route: layout-engine-place $(ENGINE_LAYOUT)/cts.inputs $(ENGINE_LAYOUT)/route.inputs
+layout-engine-route: layout-engine-place $(ENGINE_LAYOUT)/cts.inputs $(ENGINE_LAYOUT)/grt.inputs \
+		$(ENGINE_LAYOUT)/route.inputs
 	$(ENGINE_ROUTE_FLOW) cts
 	$(call stale,$(ENGINE_REPORTS)/4_cts_summary.txt,$(ENGINE_RESULTS)/4_cts.odb) \
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_report

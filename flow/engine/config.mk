@@ -46,7 +46,8 @@ export IO_PLACER_V = M5
 export STREAM_PIN_PITCH_UM = 0.384
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
-export DONT_BUFFER_PORTS = 1
+# every switching port meets a buffer of its own, placed in the spine
+export DONT_BUFFER_PORTS = 0
 
 # scan, with the two enc_reset_sync instances left out
 export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
@@ -73,6 +74,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/engine_cts_repair.tcl
 export HOLD_SLACK_MARGIN = 25
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# stream nets cross the slices at double width and spacing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/engine_stream_ndr.tcl
 
 # detailed routing, then repair on extracted wires
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
