@@ -268,10 +268,19 @@ Power
 
 There is one supply. The slice grid has M1 and M2 rails and M5 and M6 straps,
 the M5 straps crossing the SRAMs' M4 supply pins, and its supply pins on M6.
-The engine adds M7 straps joining the slices' M6 pins and an M8 and M9 mesh.
-The bumps lie on a 50 um array with VDD and VSS in alternate columns, an M9
-strap of the column's rail under each column, and one source point per bump.
-Of the 2.4% allowed at full load, the engine takes 1.8% and the slice 0.6%.
+Over the memories the slice adds M5 straps every 1.08 um, because a
+histogram register file is only 8.36 um wide and the core's 4.32 um pitch
+gave it one or two strap pairs. The engine adds M7 straps joining the slices'
+M6 pins and an M8 and M9 mesh that carries power alone. The bumps lie on a
+50 um array with VDD and VSS in alternate columns, and each bump is one
+source point on the middle strap of the column under it.
+
+No M8 or M9 shape may be wider than 2 um, so the mesh is made of many
+straps. Each bump column has a bundle of eleven M9 straps of its rail, 1.6 um
+wide and 4 um apart. M8 has a VDD and a VSS strap, 1.5 um wide, every 5 um,
+placed so that a pair lies 0.5 um either side of each bump row and a bump's
+current leaves its M9 strap at once. Of the 2.4% allowed at full load, the
+engine takes 1.8% and the slice 0.6%.
 
 Scan
 ----
