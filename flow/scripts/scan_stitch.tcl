@@ -114,9 +114,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
+  # the buffer is the port's own, so timing repair may neither remove nor replace it
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm $buffer_in] connect $previous
   [$buffer findITerm $buffer_out] connect $port_net
+  $buffer setDoNotTouch 1
 
   set length [expr {$last - $first + 1}]
   lappend lengths $length
