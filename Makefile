@@ -122,9 +122,9 @@ early-engine: $(ENGINE_NETLIST)
 
 # sources and bench as sign-off sees them
 signoff-design-slice:
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,mutants --out build/signoff_design/slice -j $(THREADS)
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/slice -j $(THREADS)
 signoff-design-engine:
-	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants --out build/signoff_design/engine -j $(THREADS)
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine -j $(THREADS)
 
 ci:
 	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice equivalence-slice-placed \
@@ -140,11 +140,14 @@ signoff: layout-slice-final layout-engine-final layout-check-slice layout-check-
 
 FORCE:
 
-# picture of the routed slice for the documents
+# pictures of both routed levels for the documents
+ROUTED_PICTURE_LEFS = $(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 pictures-routed:
 	mkdir -p build/layout
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/6_final.def IMAGE=build/layout/slice_routed.png WIDTH=480 \
-		LEFS="$(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+		LEFS="$(ROUTED_PICTURE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/6_final.def IMAGE=build/layout/engine_routed.png WIDTH=1280 \
+		LEFS="$(ROUTED_PICTURE_LEFS) $(SLICE_ABSTRACT)/enc_slice.lef" \
 		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl

@@ -86,3 +86,6 @@ export ROUTED_HOLD_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# timing views of the routed engine, for integration
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/enc_slice_typical.lib
