@@ -130,13 +130,33 @@ ci:
 	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice equivalence-slice-placed \
 		early-slice early-engine check-floorplan
 
-# every level through the flow and a whole sign-off run each, slice first
-signoff: layout-slice-final layout-engine-final layout-check-slice layout-check-engine
-	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/engine.toml -j $(THREADS)
+# every level through the flow to GDS, a whole sign-off run each, slice first, and the
+# project's own checks; every step runs, and the count of failed ones decides
+SIGNOFF_STEPS = signoff-slice signoff-engine layout-check-slice layout-check-engine check-bumps \
+	four-state sram-idle netlist-shares scan-shift flat-timing power-ratios handoff pictures-routed
+.PHONY: $(SIGNOFF_STEPS)
+signoff:
+	@sh scripts/ci.sh $(SIGNOFF_STEPS)
+
+signoff-slice: layout-slice-abstract
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) --record
+signoff-engine: layout-engine-final check-bumps
+	$(SIGNOFF) run signoff/engine.toml -j $(THREADS) --record
+check-bumps: layout-engine-final
+	$(PYTHON) scripts/bump_sources.py --check $(ENGINE_RESULTS)/6_final.def signoff/engine.toml
+four-state:
 	sh scripts/four_state.sh
+sram-idle:
 	sh scripts/sram_idle.sh
-	$(PYTHON) scripts/netlist_shares.py build/signoff/slice/layout/final.v --top enc_slice
+netlist-shares: layout-slice-final layout-engine-final
+	$(PYTHON) scripts/netlist_shares.py $(SLICE_RESULTS)/6_final.v --top enc_slice
+	$(PYTHON) scripts/netlist_shares.py $(ENGINE_RESULTS)/6_final.v --top enc_engine
+scan-shift: layout-slice-final layout-engine-final
+	sh scripts/scan_shift.sh
+flat-timing: layout-slice-final layout-engine-final
+	sh scripts/flat_timing.sh
+power-ratios: layout-slice-final layout-engine-final
+	sh scripts/power_ratios.sh
 
 FORCE:
 

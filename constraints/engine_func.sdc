@@ -65,13 +65,19 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$core -max 377.2 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 # scan outputs carry the chains' last flops; the tester reads them only in shift mode, at
-# 40% of the scan period, so at the core clock they take the whole period with no outside budget
-set_output_delay {*}$core -max 0 [get_ports scan_out]
+# 40% of the scan period, so at the core clock they keep only a nominal 5% outside budget
+set_output_delay {*}$core -max 47.2 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
+# scan inputs reach only the scan flops' SI pins (checked on the placed layout by
+# scripts/check_floorplan.py), which capture only while scan_en is high; with scan_en
+# low in functional mode no setup check from them applies, and the shift mode times
+# them at the scan period. Their hold checks stay.
+set_false_path -setup -from [get_ports scan_in]
+
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  # with scan_en free in the flow, shift paths from the scan ports are also timed
-  # at the core period; they run at 10 ns, which the shift mode times, so the flow
-  # repairs only their hold
-  set_false_path -setup -from [get_ports {scan_en scan_in}]
+  # with scan_en free in the flow, shift paths from scan_en are also timed at the
+  # core period; they run at 10 ns, which the shift mode times, so the flow repairs
+  # only their hold
+  set_false_path -setup -from [get_ports scan_en]
 }

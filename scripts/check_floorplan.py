@@ -339,6 +339,45 @@ def trace_chains(design, cells, exclude):
     return chains
 
 
+def check_scan_inputs(report, design, cells):
+    """Every scan input reaches, through buffers and inverters, only scan flops' SI pins
+    and hardened blocks' scan inputs. The functional mode's setup exception from these
+    ports rests on that."""
+    stray = []
+    for pin_name in design.pins:
+        if not pin_name.startswith("scan_in["):
+            continue
+        frontier = [design.pins[pin_name]["net"]]
+        visited = set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            for instance, pin in design.nets.get(net, []):
+                if instance == "PIN":
+                    if pin != pin_name:
+                        stray.append("%s at port %s" % (pin_name, pin))
+                    continue
+                component = design.components.get(instance)
+                master = cells.get(component["master"]) if component else None
+                if master is None:
+                    stray.append("%s at unknown %s/%s" % (pin_name, instance, pin))
+                elif master.pins.get(pin, {}).get("direction") != "INPUT":
+                    continue
+                elif master.kind.startswith("BLOCK") and pin.startswith("scan_in["):
+                    continue
+                elif master.name.startswith("SDF") and pin == "SI":
+                    continue
+                elif re.match(r"(BUF|HB|INV)", master.name):
+                    frontier.extend(design.net_of[(instance, out_pin)] for out_pin, info in master.pins.items()
+                                    if info["direction"] == "OUTPUT" and (instance, out_pin) in design.net_of)
+                else:
+                    stray.append("%s at %s/%s" % (pin_name, instance, pin))
+    report.check("scan inputs reach only SI pins", not stray,
+                 "%d stray loads%s" % (len(stray), ": " + ", ".join(stray[:5]) if stray else ""))
+
+
 def check_chains(report, design, cells, exclude, expected):
     chains = [chain for chain in trace_chains(design, cells, exclude) if not (chain["end"] or "").startswith("block")]
     lengths = [len(chain["flops"]) for chain in chains]
@@ -398,6 +437,7 @@ def check_slice(args, report):
                  "clk at x = %s um, middle %.2f um" % ("%.2f" % clock[0] if clock else "none", middle))
     expected = sum(1 for name in placed.pins if name.startswith("scan_in["))
     check_chains(report, placed, cells, config.get("SCAN_EXCLUDE", "").split(), expected)
+    check_scan_inputs(report, placed, cells)
     check_layers(report, placed, config, "M6", "M6")
 
 
@@ -459,6 +499,7 @@ def check_engine(args, report):
     slice_chains = sum(1 for name in cells["enc_slice"].pins if name.startswith("scan_in["))
     ports = sum(1 for name in placed.pins if name.startswith("scan_in["))
     check_chains(report, placed, cells, config.get("SCAN_EXCLUDE", "").split(), ports - len(slices) * slice_chains)
+    check_scan_inputs(report, placed, cells)
     check_layers(report, placed, config, "M7", "M9")
 
 

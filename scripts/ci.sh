@@ -1,5 +1,5 @@
 #!/bin/sh
-# runs each make target as one CI step, keeps going, and counts
+# runs each make target as one step, keeps going, and counts
 passed=0
 failed=0
 for step in "$@"; do

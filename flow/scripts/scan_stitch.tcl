@@ -114,11 +114,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  # the buffer is the port's own, so timing repair may neither remove nor replace it
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm $buffer_in] connect $previous
   [$buffer findITerm $buffer_out] connect $port_net
-  $buffer setDoNotTouch 1
+
+  # where the flow adds no port buffers, this buffer is the port's own, so timing
+  # repair may neither remove nor replace it; elsewhere repair keeps its slew
+  if {[info exists ::env(DONT_BUFFER_PORTS)] && $::env(DONT_BUFFER_PORTS)} {
+    $buffer setDoNotTouch 1
+  }
 
   set length [expr {$last - $first + 1}]
   lappend lengths $length
