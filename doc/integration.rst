@@ -9,14 +9,16 @@ scan and the views that the Makefile builds.
 Outline
 -------
 
-The outlines come from the first scan netlists (run 002 in ``runs/``). They
-are not frozen yet.
+The outlines are frozen with the RTL (see ``README.md``). The slice's comes
+from 54% utilization of its first scan netlist, widened to the routing grid;
+the engine's from the slices, the channels and the spine.
 
 =======  ====================  ==================  ==========================================
 Level    Die (um)              Area (um2)          Basis
 =======  ====================  ==================  ==========================================
-slice    151.956 x 187.920     28,556              54% utilization of cells, taps and 12 SRAMs
-engine   634.824 x 431.730     274,070             two rows of four slices, 5.1 to 5.7 um
+slice    152.064 x 187.920     28,575.9            54.09% utilization of cells, taps and
+                                                   12 SRAMs at the floorplan
+engine   635.256 x 431.730     274,259.1           two rows of four slices, 5.18 to 5.62 um
                                                    channels, a 45.09 um spine
 =======  ====================  ==================  ==========================================
 
@@ -76,12 +78,13 @@ Target                          Result
                                 its LEF and per-corner timing views are written
 ``make layout-slice-final``     slice routed, filled and streamed to GDS
 ``make layout-engine-final``    engine routed and streamed to GDS with the slices
+``make handoff``                GDS, LEF, Liberty (slow, typical, fast), netlist,
+                                SPEF and SDC of each level in ``build/handoff``
 ``make signoff``                both levels to GDS, the sign-off command on each,
                                 and the project's own checks
 ==============================  ===================================================
 
-The slice's views are written one corner per session from the routed
-database. The outlines above are those of the placed slice; the routed slice
-is 152.064 um wide, and the routed engine 635.256 by 431.730 um (runs 004 and
-005). Neither level is signed off yet; the open items are in
-``signoff/pending``.
+The views of each level are written one corner per session from the routed
+database, from its constraints without the driving cells, so that the input
+arcs do not count an outside buffer. Neither level is signed off yet; the
+open items are in ``signoff/pending``.
