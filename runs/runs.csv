@@ -14,5 +14,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 004,5e9ddd4,engine,global route,81.5,0,24.6,64,,3490.3,45 edges over after repair; all with free tracks
 004,5e9ddd4,engine,final,90.0,0,16.3,45,0,3489,flow timing on extracted wires; slices from run 005 views; sign-off +82.2 ps setup +14.9 ps hold; FAIL on structure; electrical; scan_out and reset slack; IR drop 6.22%; drc not finished
 006,6b143f4,slice,final,21.0,0,10.0,0,0,8110.0,M5 straps every 1.08 um over the memories; sign-off IR 0.503% VDD and 0.462% VSS; +21.0 ps setup +10.0 ps hold; FAIL on one scan output without a buffer and two stale IR rows
-007,45d1c07,slice,final,17.2,0,9.2,0,0,8112.9,scan-output buffers kept through repair; flow timing only
-007,ca7ce5c,engine,final,76.8,0,21.4,,0,3518.2,M8 pairs every 5 um and M9 bundles; port buffers; double-width stream nets; trial sign-off without drc: IR 2.19% VDD and 2.12% VSS; +32.9 ps setup +20.2 ps hold
+007,111d5b9,slice,final,17.2,0,9.2,0,0,8112.9,scan-output buffers kept through repair; flow timing only
+007,111d5b9,engine,final,76.8,0,21.4,,0,3518.2,M8 pairs every 5 um and M9 bundles; port buffers; double-width stream nets; trial sign-off without drc: IR 2.19% VDD and 2.12% VSS; +32.9 ps setup +20.2 ps hold
