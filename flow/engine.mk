@@ -41,7 +41,7 @@ layout-engine-route: layout-engine-place $(ENGINE_LAYOUT)/cts.inputs $(ENGINE_LA
 
 # final database, DEF and GDS with the routed slice, and timing on extracted wires
 layout-engine-final: layout-engine-route $(ENGINE_LAYOUT)/final.inputs
-	$(ENGINE_ROUTE_FLOW) finish
+	$(call finish_needed,$(ENGINE_RESULTS)) $(ENGINE_ROUTE_FLOW) finish
 	$(call stale,$(ENGINE_REPORTS)/6_final_summary.txt,$(ENGINE_RESULTS)/6_final.odb) \
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
 

@@ -23,6 +23,11 @@ SLICE_ABSTRACT ?= $(SLICE_LAYOUT)/abstract
 # the rest of a recipe line runs only where the first file is missing or older than the second
 stale = test $(1) -nt $(2) ||
 
+# the flow's GDS merge depends on a phony target, so every call of its last stage streams the
+# GDS again, with a new date inside, and sign-off no longer finds the GDS that it judged; the
+# last stage runs only where its database or GDS is missing or older than the route
+finish_needed = test -f $(1)/6_1_fill.odb && test -f $(1)/6_final.gds && test $(1)/6_final.gds -nt $(1)/5_route.odb ||
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LAYOUT_CORES) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 SLICE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(abspath $(SLICE_LAYOUT)) \
@@ -94,7 +99,8 @@ $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 	touch $@
 
 $(ENGINE_LAYOUT)/place.sum: FORCE
-	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl place_repair.tcl))
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl engine_port_buffers.tcl \
+		place_repair.tcl))
 $(ENGINE_LAYOUT)/place.inputs: $(ENGINE_LAYOUT)/place.sum
 	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
@@ -127,7 +133,7 @@ layout-slice-route: layout-slice-place $(SLICE_LAYOUT)/cts.inputs
 
 # final database, DEF and GDS, with timing on extracted wires
 layout-slice-final: layout-slice-route
-	$(SLICE_FLOW) finish
+	$(call finish_needed,$(SLICE_RESULTS)) $(SLICE_FLOW) finish
 	$(call stale,$(SLICE_REPORTS)/6_final_summary.txt,$(SLICE_RESULTS)/6_final.odb) \
 		$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/report_stage.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
 
