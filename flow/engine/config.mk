@@ -46,8 +46,9 @@ export IO_PLACER_V = M5
 export STREAM_PIN_PITCH_UM = 0.384
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
-# every switching port meets a buffer of its own, placed in the spine
+# every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
 
 # scan, with the two enc_reset_sync instances left out
 export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
