@@ -168,6 +168,6 @@ pictures-routed:
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/6_final.def IMAGE=build/layout/slice_routed.png WIDTH=480 \
 		LEFS="$(ROUTED_PICTURE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
 		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/6_final.def IMAGE=build/layout/engine_routed.png WIDTH=1280 \
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/6_final.def IMAGE=build/layout/engine_routed.png WIDTH=800 \
 		LEFS="$(ROUTED_PICTURE_LEFS) $(SLICE_ABSTRACT)/enc_slice.lef" \
 		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl

@@ -88,16 +88,26 @@ Own checks
 ----------
 
 The checks in ``scripts/`` cover targets that the sign-off command does not
-measure (see ``scripts/README.rst``). Each was seen to fail on a doctored
-copy.
+measure (see ``scripts/README.rst``). ``make signoff`` runs each of them after
+the two sign-off runs. Each was seen to fail on a doctored copy of its input.
 
-=============================  ============================================  ==============
-Check                          Target                                        Result
-=============================  ============================================  ==============
-``scripts/four_state.sh``      no control output unknown after power-up      65 passed
-``scripts/sram_idle.sh``       no SRAM enable asserted in an idle slice      229 passed
-``scripts/netlist_shares.py``  92% of flops gated, at most 25% SLVT          99.97%, 4.0%
-=============================  ============================================  ==============
+================================  ============================================  ==========================================
+Check                             Target                                        Seen failing on
+================================  ============================================  ==========================================
+``scripts/four_state.sh``         no control output unknown after power-up      an RTL copy without a reset on a valid
+``scripts/sram_idle.sh``          no SRAM enable asserted in an idle slice      an RTL copy with a code-table enable held
+``scripts/netlist_shares.py``     92% of flops gated, at most 25% SLVT          an ungated and an all-SLVT netlist copy
+``scripts/check_floorplan.py``    utilization, channels, pins, chains, layers   a layout copy with a scan input on a D pin
+``scripts/bump_sources.py``       bump sources on their rail's strap            a source moved off its strap
+``scripts/scan_shift.sh``         every chain shifts, with its traced length    a netlist copy with two SI nets swapped and
+                                                                                a third tied low
+``scripts/flat_timing.sh``        setup and hold with the slices flat           a missing SPEF, a SPEF of another layout,
+                                                                                a halved period, a mistyped SDC command
+``scripts/power_ratios.sh``       idle at most 15%, two slices at most 38%      a missing activity file, full-load activity
+                                  of full-load standard-cell power              given as idle, a tightened limit
+================================  ============================================  ==========================================
+
+The results of each run are in ``runs/``.
 
 Coverage and mutants
 --------------------
