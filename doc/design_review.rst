@@ -84,9 +84,11 @@ is kept in :doc:`verification`.
      - moderate
      - VDD and VSS bumps in a checkerboard put half the feed points on
        straps of the other rail.
-     - VDD and VSS bumps alternate by column, with an M9 strap of that rail
+     - VDD and VSS bumps alternate by column, with M9 straps of that rail
        under each column.
-     - Engine IR check with the written source list.
+     - Engine IR check with the written source list, and
+       ``scripts/bump_sources.py --check``, which fails when a source is off
+       the middle strap of its rail's column.
    * - R2-1
      - serious
      - An asynchronously asserted reset reaches synchronous-reset flops at
