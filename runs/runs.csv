@@ -16,3 +16,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,6b143f4,slice,final,21.0,0,10.0,0,0,8110.0,M5 straps every 1.08 um over the memories; sign-off IR 0.503% VDD and 0.462% VSS; +21.0 ps setup +10.0 ps hold; FAIL on one scan output without a buffer and two stale IR rows
 007,111d5b9,slice,final,17.2,0,9.2,0,0,8112.9,scan-output buffers kept through repair; flow timing only
 007,111d5b9,engine,final,76.8,0,21.4,,0,3518.2,M8 pairs every 5 um and M9 bundles; port buffers; double-width stream nets; trial sign-off without drc: IR 2.19% VDD and 2.12% VSS; +32.9 ps setup +20.2 ps hold
+008,ca7ce5c,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; IR 0.439% VDD 0.483% VSS; 45.71 mW
+008,ca7ce5c,engine,final,53.8,0,22.1,0,,3543.5,make signoff from a clean checkout; FAIL on slew (4 stream inputs; worst 366.7 ps) and unlisted scan-input crossings; IR and levels void (slice GDS streamed again); drc stopped after 48 of 564 windows

@@ -9,39 +9,56 @@ prices both against the raw bytes and sends the cheapest. The design is
 implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 (`enc_slice`) and `engine` (`enc_engine`, eight slices and the spine logic).
 
-![Engine placed: eight slices in two rows around the spine](doc/pictures/engine_placed.png)
+![Engine routed: eight slices in two rows around the spine](doc/pictures/engine_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The slice's whole
-sign-off run passes every check but the static IR drop (0.691% against 0.6%).
-The engine's whole sign-off run was stopped in its DRC step and had failed on
-IR drop (6.22% against 1.8%), scan-output and shift-mode reset slack, two
-long input wires and unbuffered ports. Open items stand in `signoff/pending`,
-and `runs/` holds the record of each run.
+**Status: the slice is signed off, the engine is not.** `make signoff` was
+run from a clean checkout (run 008 in `runs/`). The slice's whole sign-off run
+ended in `SIGNOFF PASS`. The engine's run failed on slew at four stream
+inputs and on unlisted scan-input crossings, and its IR drop and level check
+were void, because the flow had streamed the slice's GDS again after the
+slice was judged. Its DRC step was stopped after 48 of 564 windows. These
+were mended afterwards; trial runs on the new layout leave the engine's IR
+drop (2.19% against 1.8%), one input slew and the mutant score open in
+`signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `7e2c0e4`: nothing in `rtl/` or `models/` has
+changed since, and later changes touch only the flow, constraints and checks.
+The outlines are frozen with it.
+
+| Level | Die (um) | Area (um2) | Basis |
+|---|---|---|---|
+| slice | 152.064 x 187.920 | 28,575.9 | 54.09% utilization of cells, taps and 12 SRAMs at the floorplan |
+| engine | 635.256 x 431.730 | 274,259.1 | two rows of four slices, channels of 5.18 to 5.62 um, a 45.09 um spine |
 
 ## Targets and results
 
-Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties. Slice timing,
-power and IR come from its whole sign-off run (run 005 in `runs/`, RTL of
-commit `a4e392d`), the engine's from its stopped sign-off run (run 004,
-commit `5e9ddd4`); throughput from the bench on the RTL.
+Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties, from run
+008 (`make signoff` at commit `ca7ce5c`, with the own checks of commit
+`cfdf30b`), unless a row names another run. Throughput comes from the bench
+on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 943 ps | setup +26.5 ps, hold +8.4 ps (sign-off, all corners) | run 005 |
-| Core clock, engine | 943 ps | functional setup +82.2 ps, hold +14.9 ps (sign-off); scan outputs -236.9 ps (open) | run 004 |
+| Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (SIGNOFF PASS) | run 008 |
+| Core clock, engine | 943 ps | setup +53.8 ps, hold +22.1 ps, every mode and corner | run 008 |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
-| SLVT share | at most 25% | slice 5.4% (routed), engine 0.6% (synthesis) | `scripts/netlist_shares.py` |
-| Slice utilization at start | 54% | 53.99% at floorplan | run 003 |
-| Channels between slices | at most 10 um | 5.1 to 5.7 um | run 002 |
-| Clock gating | at least 92% of flops | slice 99.97% (routed), engine 94.6% (synthesis) | `scripts/netlist_shares.py` |
-| SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh` |
-| Scan chains | at most 400 flops, within 10% | 30 x 382-383 per slice, 13 x 389-390 | run 003 |
-| Static IR drop, slice share | 0.6% at full load | 0.691% (open) | run 005 |
-| Static IR drop, engine share | 1.8% at full load | 6.22% (open) | run 004 |
-| Full-load power, one slice | | 45.7 mW (37.9 mW in SRAMs) | run 005 |
-| Idle and two-slice power | 15% and 38% of full load | not measured yet | |
-| Cells | about 27,000 per slice, 14,000 at the top | 41,958 per slice, 12,352 at the top | run 005, run 001 |
+| Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS | run 008 |
+| Static IR drop, engine share | 1.8% at full load | 2.19% VDD, 2.12% VSS (open) | run 007, trial |
+| Full-load power, one slice | | 45.71 mW (37.9 mW of it in SRAMs) | run 008 |
+| Idle and two-slice power | 15% and 38% of full-load cell power | 2.97% and 27.08% (2.63 and 23.96 of 88.45 mW) | `scripts/power_ratios.sh`, run 008 |
+| SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh`, run 008 |
+| Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py` |
+| Channels between slices | at most 10 um | 5.18 to 5.62 um | `scripts/check_floorplan.py` |
+| Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh` |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 008 |
+| SLVT share | at most 25% | slice 3.18%, engine 3.76% | `scripts/netlist_shares.py`, run 008 |
+| DRC | no class beyond a stock block's | slice 0; engine not finished | run 008 |
+| Coverage | lines and branches at least 90% | lines 100%, branches 99.9% | run 008 |
+| Mutants | at least 85% | slice 26 of 30; engine 25 of 30 (open) | run 008 |
+| Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice (synthesis), 12,344 at the top | run 008 |
 
 ## Using it
 
@@ -54,12 +71,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, places the
-slice through global placement, proves the placed netlist equal to the RTL,
-runs `signoff run --early` at both levels and checks the floorplan and scan
-targets. Other targets: `make bench` (every bench run), `make model-check`,
-`make synth-slice synth-engine`, `make place-engine`, `make signoff` (every
-level through the flow and the whole sign-off run, outside CI).
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, places the slice through global placement, proves the placed netlist
+equal to the RTL, runs `signoff run --early` at both levels and checks the
+floorplan and scan targets. Other targets: `make bench` (every bench run),
+`make model-check`, `make synth-slice synth-engine`, `make place-engine`,
+`make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels) and
+`make signoff`, which takes both levels from a clean checkout to GDS, runs the
+whole sign-off at each and then the project's own checks, outside CI. The
+engine's sign-off run takes several hours, most of it in DRC.
 
 ## Layout of the repository
 
