@@ -120,6 +120,24 @@ The slew misses were stream inputs that the router had taken up a channel
 between slices on M3. The channels now have no M2 to M4 capacity in global
 routing, and the input port buffers are kept through repair (commit
 ``2eb67ad``). The scan-input crossings are listed with their reason (commit
-``3cf7a40``), and a crossings run on this layout passed with the entry. A
-trial run on the new layout left one input at 347.3 ps, which stays open in
-``signoff/pending`` with the IR drop and the mutant score.
+``3cf7a40``), and a crossings run on this layout passed with the entry. The slice was judged again on its unchanged layout (``SIGNOFF PASS``, same
+figures), and the engine, rebuilt with these fixes at commit ``3cf7a40``, was
+run through a part of the sign-off (``--only`` lock, power, ir, levels,
+electrical, crossings, slack, clocks, sdc, exceptions, constrained, corners,
+parasitics, routing and grid; run 009 in ``runs/runs.csv``).
+
+===============================  ==========================================
+Item                             Run 009 (partial)
+===============================  ==========================================
+levels                           pass: the slice's run is on the same GDS
+power, full load                 373.2 mW, each slice at 45.71 mW
+IR drop                          2.206% VDD, 2.129% VSS (limit 1.8%)
+slew                             one input over: s_lit_tdata[222] at
+                                 347.3 ps (SS) and 325.2 ps (TT)
+crossings, slack, routing and    pass; setup +50.6 ps, hold +8.6 ps
+the rest of the list
+===============================  ==========================================
+
+The IR drop, the slew of ``s_lit_tdata[222]`` and the engine's mutant score
+stay open in ``signoff/pending``. DRC, LVS and the function checks were not run
+on this layout.

@@ -14,12 +14,14 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 **Status: the slice is signed off, the engine is not.** `make signoff` was
 run from a clean checkout (run 008 in `runs/`). The slice's whole sign-off run
 ended in `SIGNOFF PASS`. The engine's run failed on slew at four stream
-inputs and on unlisted scan-input crossings, and its IR drop and level check
-were void, because the flow had streamed the slice's GDS again after the
-slice was judged. Its DRC step was stopped after 48 of 564 windows. These
-were mended afterwards; trial runs on the new layout leave the engine's IR
-drop (2.19% against 1.8%), one input slew and the mutant score open in
-`signoff/pending`.
+inputs and on unlisted scan-input crossings, its IR drop and level check were
+void, because the flow had streamed the slice's GDS again after the slice was
+judged, and its DRC step was stopped after 48 of 564 windows. These were
+mended afterwards. A partial run on the mended engine (run 009) passes the
+level check, crossings and timing, and leaves the engine's IR drop (2.21%
+against 1.8%), one input's slew (347.3 ps against 320) and the engine's mutant
+score open in `signoff/pending`. DRC of the engine has not yet finished in
+any run.
 
 ## RTL freeze
 
@@ -46,7 +48,7 @@ on the RTL.
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
 | Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS | run 008 |
-| Static IR drop, engine share | 1.8% at full load | 2.19% VDD, 2.12% VSS (open) | run 007, trial |
+| Static IR drop, engine share | 1.8% at full load | 2.21% VDD, 2.13% VSS (open) | run 009, partial |
 | Full-load power, one slice | | 45.71 mW (37.9 mW of it in SRAMs) | run 008 |
 | Idle and two-slice power | 15% and 38% of full-load cell power | 2.97% and 27.08% (2.63 and 23.96 of 88.45 mW) | `scripts/power_ratios.sh`, run 008 |
 | SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh`, run 008 |
@@ -55,7 +57,7 @@ on the RTL.
 | Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh` |
 | Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 008 |
 | SLVT share | at most 25% | slice 3.18%, engine 3.76% | `scripts/netlist_shares.py`, run 008 |
-| DRC | no class beyond a stock block's | slice 0; engine not finished | run 008 |
+| DRC | no class beyond a stock block's | slice: none; engine: not finished (48 of 564 windows) | run 008 |
 | Coverage | lines and branches at least 90% | lines 100%, branches 99.9% | run 008 |
 | Mutants | at least 85% | slice 26 of 30; engine 25 of 30 (open) | run 008 |
 | Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice (synthesis), 12,344 at the top | run 008 |
