@@ -60,7 +60,7 @@ on the RTL.
 | DRC | no class beyond a stock block's | slice: none; engine: not finished (48 of 564 windows) | run 008 |
 | Coverage | lines and branches at least 90% | lines 100%, branches 99.9% | run 008 |
 | Mutants | at least 85% | slice 26 of 30; engine 25 of 30 (open) | run 008 |
-| Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice (synthesis), 12,344 at the top | run 008 |
+| Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top, as sign-off counts the synthesized netlists | runs 008 and 007 |
 
 ## Using it
 
