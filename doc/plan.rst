@@ -271,7 +271,8 @@ the M5 straps crossing the SRAMs' M4 supply pins, and its supply pins on M6.
 Over the memories the slice adds M5 straps every 1.08 um, because a
 histogram register file is only 8.36 um wide and the core's 4.32 um pitch
 gave it one or two strap pairs. The engine adds M7 straps joining the slices'
-M6 pins and an M8 and M9 mesh that carries power alone. The bumps lie on a
+M6 pins, 0.6 um wide in pairs every 3.6 um, and an M8 and M9 mesh that carries
+power alone. The bumps lie on a
 50 um array with VDD and VSS in alternate columns, and each bump is one
 source point on the middle strap of the column under it.
 

@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.864
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+# M7 carries the current down to the slices' M6 pins: pairs every 10.8 um left the engine's
+# drop at 2.2%; 0.6 um pairs every 3.6 um bring it to 1.6%
+add_pdn_stripe -grid core -layer M7 -width 0.6 -spacing 1.2 -pitch 3.6 -offset 2.16
 set m8_pitch [expr {$bump_pitch / 10.0}]
 set m8_offset [expr {fmod($first_row - 1.25 - $core_y1 + 10 * $m8_pitch, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
