@@ -138,9 +138,6 @@ crossings, slack, routing and    pass; setup +50.6 ps, hold +8.6 ps
 the rest of the list
 ===============================  ==========================================
 
-A trial analysis of a layout with M7 strap pairs every 5.4 um instead of
-10.8 um read 1.92% (VDD) and 1.87% (VSS); that grid is not committed, because
-its effect on routing and timing was not judged. The IR drop, the slew of
-``s_lit_tdata[222]`` and the engine's mutant score stay open in
-``signoff/pending``. DRC, LVS and the function checks were not run
+The IR drop and the slew of ``s_lit_tdata[222]`` were closed by denser M7
+straps in run 010. DRC, LVS and the function checks were not run
 on this layout.

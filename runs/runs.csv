@@ -19,3 +19,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,ca7ce5c,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; IR 0.439% VDD 0.483% VSS; 45.71 mW
 008,ca7ce5c,engine,final,53.8,0,22.1,0,,3543.5,make signoff from a clean checkout; FAIL on slew (4 stream inputs; worst 366.7 ps) and unlisted scan-input crossings; IR and levels void (slice GDS streamed again); drc stopped after 48 of 564 windows
 009,3cf7a40,engine,final,50.6,0,8.6,0,,3553.9,partial sign-off (no drc, lvs or function checks) after the fixes of run 008: levels pass; IR 2.206% VDD 2.129% VSS; one input slew at 347.3 ps; 373.2 mW
+010,6740970,engine,final,41.3,0,20.1,0,,3533.7,M7 pairs 0.6 um every 3.6 um; partial sign-off (no drc, lvs or function checks): IR 1.62% VDD 1.67% VSS pass; slew pass; levels pass; 373.3 mW

@@ -17,11 +17,12 @@ ended in `SIGNOFF PASS`. The engine's run failed on slew at four stream
 inputs and on unlisted scan-input crossings, its IR drop and level check were
 void, because the flow had streamed the slice's GDS again after the slice was
 judged, and its DRC step was stopped after 48 of 564 windows. These were
-mended afterwards. A partial run on the mended engine (run 009) passes the
-level check, crossings and timing, and leaves the engine's IR drop (2.21%
-against 1.8%), one input's slew (347.3 ps against 320) and the engine's mutant
-score open in `signoff/pending`. DRC of the engine has not yet finished in
-any run.
+mended afterwards, and the engine's M7 straps were made denser (runs 009 and
+010). A partial sign-off run on the current engine (run 010) passes every
+check that it ran, the IR drop (1.62% against 1.8%), slew, timing and the
+level check among them. The engine's mutant score (25 of 30, 85% needed) is
+open in `signoff/pending`, and its DRC, LVS and function checks have not been
+run on the current layout.
 
 ## RTL freeze
 
@@ -44,12 +45,12 @@ on the RTL.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (SIGNOFF PASS) | run 008 |
-| Core clock, engine | 943 ps | setup +53.8 ps, hold +22.1 ps, every mode and corner | run 008 |
+| Core clock, engine | 943 ps | setup +41.3 ps, hold +20.1 ps, every mode and corner (+53.8 and +22.1 ps in run 008) | run 010, partial |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
 | Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS | run 008 |
-| Static IR drop, engine share | 1.8% at full load | 2.21% VDD, 2.13% VSS (open) | run 009, partial |
-| Full-load power, one slice | | 45.71 mW (37.9 mW of it in SRAMs) | run 008 |
+| Static IR drop, engine share | 1.8% at full load | 1.62% VDD, 1.67% VSS | run 010, partial |
+| Full-load power | | slice 45.71 mW (37.92 mW of it in SRAMs); engine 373.3 mW | runs 008 and 010 |
 | Idle and two-slice power | 15% and 38% of full-load cell power | 2.97% and 27.08% (2.63 and 23.96 of 88.45 mW) | `scripts/power_ratios.sh`, run 008 |
 | SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh`, run 008 |
 | Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py` |
@@ -57,7 +58,7 @@ on the RTL.
 | Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh` |
 | Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 008 |
 | SLVT share | at most 25% | slice 3.18%, engine 3.76% | `scripts/netlist_shares.py`, run 008 |
-| DRC | no class beyond a stock block's | slice: none; engine: not finished (48 of 564 windows) | run 008 |
+| DRC | no class beyond a stock block's | slice: none; engine: not finished (48 of 564 windows in run 008), not run on the current layout | run 008 |
 | Coverage | lines and branches at least 90% | lines 100%, branches 99.9% | run 008 |
 | Mutants | at least 85% | slice 26 of 30; engine 25 of 30 (open) | run 008 |
 | Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top, as sign-off counts the synthesized netlists | runs 008 and 007 |
