@@ -237,13 +237,16 @@ The outline follows from the first scan netlist. Its 7,448 um2 of cells, the
 12 SRAMs' 7,491 um2 and about 85 um2 of taps at 54% give a core of 27,822 um2.
 The core height is set by the west column: four 42 um SRAMs and their gaps fit
 in 185.76 um (172 rows of 1.08 um), so the core is 149.80 um wide. With the
-1.08 um margin on each side, the die is 151.956 um by 187.920 um.
+1.08 um margin on each side, the die is 151.956 um by 187.920 um. The
+floorplan of the routed slice is 152.064 um wide, and that outline
+(28,575.9 um2) is frozen with the RTL.
 
-The engine's width is four slices and five channels: 4 x 151.956 + 5 x 5.4 um
-gives 634.824 um. Its height is two slices, two edge channels and the spine:
-2 x 187.920 + 2 x 5.4 + 45.09 um gives 431.730 um. At a spine height of 40 um,
-global routing overflowed 613 edges along the spine over slices 5 and 6, and
-at 45 um 3 (run 003), so 45 um is used.
+The engine's width is four slices and five channels: 4 x 152.064 um and
+channels of 5.18 to 5.62 um give 635.256 um. Its height is two slices, two
+edge channels and the spine: 2 x 187.920 + 2 x 5.4 + 45.09 um gives
+431.730 um, and the frozen outline is 274,259.1 um2. At a spine height of
+40 um, global routing overflowed 613 edges along the spine over slices 5 and
+6, and at 45 um 3 (run 003), so 45 um is used.
 
 The engine places the slices in two rows of four. The north row is in R0 and
 the south row in MX, so every port edge faces the central spine. Channels
