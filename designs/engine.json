@@ -88,7 +88,8 @@
       "+test=mask_mode",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=registers"
+      "+test=registers",
+      "+test=merge"
     ]
   },
   "spec": "doc/plan.rst",

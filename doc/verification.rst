@@ -22,11 +22,13 @@ reversed, the deficit on the wrong symbol and the flush order reversed.
 Set            Blocks  Bytes      Content
 =============  ======  =========  ===================================================
 ``workload``   48      196,608    random 4 KiB blocks, rANS forced (full load)
-``mixed``      40      80,332     single-symbol blocks and 4,095-to-1 splits in every
+``mixed``      45      100,812    single-symbol blocks and 4,095-to-1 splits in every
                                   mode, the 11-bit limit binding over 256 symbols,
                                   text, repeats at distances 1 to 4, short and odd
                                   lengths, lanes sent raw, every forced coder
 ``short``      32      1,135      small blocks for the reset and back-pressure runs
+``merge``      5       1,310      Fibonacci counts 1 to 34 under 2 to 31 equal
+                                  counts, Huffman forced, codes of 9 to 10 bits
 =============  ======  =========  ===================================================
 
 Engine bench
@@ -34,7 +36,7 @@ Engine bench
 
 ``tb/enc_engine_tb.sv`` decodes every frame with its own decoder, compares it
 with the model's frame word for word, and checks block order, the dispatch
-rule, the stream protocols and every AXI4-Lite response. Its ten runs are
+rule, the stream protocols and every AXI4-Lite response. Its eleven runs are
 listed in ``tb/README.rst``. Its checks were each seen to fail on a
 behavioural engine with 30 injected faults while the bench was written, and
 the ``one_slice`` run hangs on a dispatcher copy with one slot credit too
@@ -63,6 +65,7 @@ Run                 Result       Figures
 ``reset_core``      pass
 ``reset_axil``      pass
 ``registers``       pass
+``merge``           pass         40 frames, longest build 821 cycles
 ==================  ===========  ======================================
 
 Unit benches
@@ -113,15 +116,16 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants on the RTL, with
-the engine bench as the only bench. The figures come from the runs at commit
-``800cfaf``.
+the engine bench as the only bench. The slice's figures and the engine's
+coverage come from run 011 (commit ``37b5eee``), the engine's mutants from the
+partial run that followed it with the ``merge`` run added. The slice's
+configuration runs the ten older runs.
 
 =========  ==========================================  ==========================================
 Level      Coverage                                    Mutants caught
 =========  ==========================================  ==========================================
-slice      lines 100%, branches 99.9% (pass)           26 of 30 over all modules, control passed
-engine     pass                                        25 of 30 over all modules (85% needed),
-                                                       control passed
+slice      lines 100%, branches 99.9%                  26 of 30 (86.7%), control 19 of 20
+engine     lines 99.8%, branches 99.6%                 26 of 30 (86.7%), control 15 of 20
 =========  ==========================================  ==========================================
 
 Two survivors led to new blocks in the ``mixed`` set: a sorter entry that
@@ -129,10 +133,27 @@ only a block with many counts of 256 and more reaches, and a package-merge
 queue flag that only histograms with small counts repeated two to four times
 reach. A builder unit run with 1,500 random histograms found the second.
 
-The engine's five survivors are open in ``signoff/pending``. Two stick bits
-that no legal block sets: bit 12 of a lane's count, which stays below 2,049,
-and bit 10 of a count-of-counts entry, which stays below 257. One holds an
-input buffer SRAM enable on, which costs power only and which
+The engine's run at commit ``37b5eee`` caught 25 of 30. Two survivors stick
+bits that no legal block sets: bit 12 of a lane's count, which stays below
+2,049, and bit 10 of a count-of-counts entry, which stays below 257. One holds
+an input buffer SRAM enable on, which costs power only and which
 ``scripts/sram_idle.sh`` catches. One adds output-buffer reads during a raw
-drain that nothing uses. The last inverts a term of the level-1 package-merge
-stage, and 1,500 random histograms in the builder unit bench did not reach it.
+drain that nothing uses. None of these four changes a port of the engine. The
+fifth inverts the comparison that picks component 7 of the partial run in the
+top level of the package merge, in slice 5 only. It changes the code lengths
+only when a build ends on a tail load with leaves left to subtract while some
+code is 9 bits or longer, which no block in the sets did on slice 5.
+
+The ``merge`` set and run were added for it. Each of its five blocks has nine
+Fibonacci counts under a group of equal counts, and the run sends each block
+eight times with every slice enabled, so that every slice builds every code.
+A copy of the RTL with the mutation in slice 5 alone passes the ten older runs
+and fails ``merge`` on each of the five blocks' slice-5 copies (Kraft sums of
+2,052/2,048 and 2,056/2,048). A first attempt that appended small blocks to
+the ``short`` set was dropped, because it changed the order in which
+``backpressure`` deals blocks to slices and so lost a code-table mutant in
+slice 3 (24 of 30 in its trial run). The sign-off's mutation check with the
+``merge`` run (``signoff run --only bench,mutants`` at the commit that adds
+it) caught 26 of 30 (86.7%) and 15 of 20 control mutants (75%, at least 70%).
+The control survivors are an input-buffer bank arbitration term, the sorter
+comparison, a leaf reader's in-flight count, and two lane activity terms.

@@ -180,6 +180,24 @@ def short_cases():
     return cases
 
 
+def merge_block(rng, repeat, count):
+    values = model.fibonacci_counts(9) + [count] * repeat
+    symbols = rng.sample(range(256), len(values))
+    block = [symbol for symbol, value in zip(symbols, values) for _ in range(value)]
+    rng.shuffle(block)
+    return bytes(block)
+
+
+def merge_cases():
+    rng = random.Random(4004)
+    cases = []
+
+    # fibonacci chain under equal counts
+    for repeat, count in ((2, 89), (3, 34), (7, 21), (15, 13), (31, 8)):
+        cases.append((merge_block(rng, repeat, count), model.MODE_HUFFMAN))
+    return cases
+
+
 def write_set(directory, name, cases):
     blocks = []
     index = []
@@ -305,6 +323,17 @@ def check_coverage(cases):
     return len(errors)
 
 
+def check_depth(cases):
+    errors = 0
+    for number, (block, mode) in enumerate(cases):
+        fields = frame_fields(block, mode)
+        lengths = model.huffman_lengths(model.histogram(block))
+        if fields["coder"] != model.CODER_HUFFMAN or max(lengths) < 9:
+            errors += 1
+            print("merge block %d: coder %d, longest code %d bits" % (number, fields["coder"], max(lengths)))
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench's test cases")
     default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -313,7 +342,8 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    sets = [("workload", workload_cases()), ("mixed", mixed_cases()), ("short", short_cases())]
+    sets = [("workload", workload_cases()), ("mixed", mixed_cases()), ("short", short_cases()),
+            ("merge", merge_cases())]
     errors = 0
     for name, cases in sets:
         if not arguments.check:
@@ -325,6 +355,8 @@ def main():
             if total >= 100 * 1024:
                 errors += 1
                 print("mixed: %d bytes, over 100 KiB" % total)
+        if name == "merge":
+            errors += check_depth(cases)
     print("decode check: %d errors" % errors)
     return 1 if errors else 0
 

@@ -1673,6 +1673,15 @@ module enc_engine_tb;
     finish_traffic("mixed");
   endtask
 
+  // each block through every slice in turn
+  task automatic run_merge();
+    write_register(ADDRESS_CTRL, 32'h1ff);
+    for (int c = 0; c < case_count; c++)
+      repeat (8)
+        enqueue_block(c);
+    finish_traffic("merge");
+  endtask
+
   task automatic run_backpressure();
     gap_percent = 30;
     gap_limit = 12;
@@ -2159,6 +2168,10 @@ module enc_engine_tb;
         cycle_limit = 120000;
         load_set("mixed");
       end
+      "merge": begin
+        cycle_limit = 12000;
+        load_set("merge");
+      end
       "backpressure", "mask_mode", "reset_core", "reset_axil", "registers": begin
         cycle_limit = 150000;
         load_set("mixed");
@@ -2178,6 +2191,7 @@ module enc_engine_tb;
       "two_slice": run_two_slice();
       "one_slice": run_one_slice();
       "mixed": run_mixed();
+      "merge": run_merge();
       "backpressure": run_backpressure();
       "mask_mode": run_mask_mode();
       "reset_core": run_reset_core();
