@@ -105,7 +105,8 @@ Check                             Target                                        
 ``scripts/scan_shift.sh``         every chain shifts, with its traced length    a netlist copy with two SI nets swapped and
                                                                                 a third tied low
 ``scripts/flat_timing.sh``        setup and hold with the slices flat           a missing SPEF, a SPEF of another layout,
-                                                                                a halved period, a mistyped SDC command
+                                                                                a halved period, a mistyped SDC command,
+                                                                                a timer that found no slice endpoint
 ``scripts/power_ratios.sh``       idle at most 15%, two slices at most 38%      a missing activity file, full-load activity
                                   of full-load standard-cell power              given as idle, a tightened limit
 ================================  ============================================  ==========================================

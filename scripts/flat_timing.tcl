@@ -178,11 +178,13 @@ proc flat::classify {side} {
 proc flat::report_groups {side word expected} {
   variable paths
   set counted 0
+  set empty {}
   set overall {}
   dict for {group values} [classify $side] {
     dict with values {
       incr counted $failing
       if {$worst eq ""} {
+        lappend empty $group
         puts [format "%-5s %-8s %7d endpoints" $word $group $count]
         emit class $word $group $count 0 - - - -
         continue
@@ -198,6 +200,7 @@ proc flat::report_groups {side word expected} {
     }
   }
   if {$counted != $expected} { error "$counted failing $word endpoints found by path, $expected by the timer" }
+  if {[llength $empty]} { error "no $word endpoint found in: $empty" }
   if {$overall ne ""} {
     puts "worst $word path"
     sta::report_path_end $overall
