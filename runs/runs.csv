@@ -20,3 +20,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,ca7ce5c,engine,final,53.8,0,22.1,0,,3543.5,make signoff from a clean checkout; FAIL on slew (4 stream inputs; worst 366.7 ps) and unlisted scan-input crossings; IR and levels void (slice GDS streamed again); drc stopped after 48 of 564 windows
 009,3cf7a40,engine,final,50.6,0,8.6,0,,3553.9,partial sign-off (no drc, lvs or function checks) after the fixes of run 008: levels pass; IR 2.206% VDD 2.129% VSS; one input slew at 347.3 ps; 373.2 mW
 010,6740970,engine,final,41.3,0,20.1,0,,3533.7,M7 pairs 0.6 um every 3.6 um; partial sign-off (no drc, lvs or function checks): IR 1.62% VDD 1.67% VSS pass; slew pass; levels pass; 373.3 mW
+011,37b5eee,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; 45.71 mW; IR 0.439% VDD 0.483% VSS
+011,37b5eee,engine,final,41.3,0,20.1,0,0,3533.7,make signoff from a clean checkout; SIGNOFF OPEN (mutants 25 of 30); drc 564 windows no class beyond stock; lvs pass; 1 gcell edge over adjusted capacity with free tracks; IR 1.621% VDD 1.666% VSS; 373.3 mW; own flat timing fails shift fast hold -2.46 ps at s_axil_rvalid
+012,4b65db7,engine,mutants,,,,,,,partial sign-off (bench and mutants only) with the merge run: 26 of 30 caught (86.7%); control 15 of 20

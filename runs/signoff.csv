@@ -1,4 +1,19 @@
 name,figure,value
+engine,bench_build_max_cycles,1164
+engine,bench_cycles_per_block,397.22
+engine,cell_area_um2,3533.71
+engine,core_area_um2,28546.3
+engine,die_area_um2,274259
+engine,excepted_endpoints,267
+engine,exceptions,6
+engine,hold_slack_ns,0.020082
+engine,max_delays_ns,0.943
+engine,period_ns,0.943
+engine,power_mw,373.317
+engine,setup_slack_ns,0.041299
+engine,synth_cells,12344
+engine,timed_endpoints,25116
+engine,wire_length_um,620942
 slice,bench_build_max_cycles,1164
 slice,bench_cycles_per_block,397.22
 slice,cell_area_um2,8112.88
