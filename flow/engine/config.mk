@@ -83,13 +83,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/engine_stream_ndr.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 10
 
-# the AXI4-Lite outputs hold 60 ps longer than the budget during that repair: the flow times the
-# functional mode, and in shift mode these outputs count from a core register whose late clock
-# arrival lies about 48 ps after its early one at the fast corner (scripts/README.rst, flat timing)
+# the AXI4-Lite outputs hold 100 ps longer than their budget during that repair: the flow times
+# the functional mode, whose reference for them is an axil_clk register (late clock arrival 267.4 ps
+# at the fast corner in run 013), while shift mode counts them from a core register (339.7 ps);
+# see scripts/README.rst, flat timing
 export ROUTED_OUTPUT_HOLD_PORTS = s_axil_awready s_axil_wready s_axil_bresp s_axil_bvalid \
 	s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid
 export ROUTED_OUTPUT_HOLD_CLOCK = axil_clk
-export ROUTED_OUTPUT_HOLD_EXTRA = 60
+export ROUTED_OUTPUT_HOLD_EXTRA = 100
 
 # final report and GDS, with the routed slice inside
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
