@@ -86,5 +86,5 @@ Target                          Result
 
 The views of each level are written one corner per session from the routed
 database, from its constraints without the driving cells, so that the input
-arcs do not count an outside buffer. Neither level is signed off yet; the
-open items are in ``signoff/pending``.
+arcs do not count an outside buffer. Both levels are signed off (run 014 in
+``runs/``), and ``signoff/pending`` is empty.

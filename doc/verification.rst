@@ -117,10 +117,10 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants on the RTL, with
-the engine bench as the only bench. The slice's figures and the engine's
-coverage come from run 011 (commit ``37b5eee``), the engine's mutants from the
-partial run that followed it with the ``merge`` run added. The slice's
-configuration runs the ten older runs.
+the engine bench as the only bench. The figures below come from run 014
+(``make signoff`` at commit ``0277848``), whose bench includes the ``merge``
+run; run 012 had given the engine the same mutant figures in a partial run.
+The slice's configuration runs the ten older runs.
 
 =========  ==========================================  ==========================================
 Level      Coverage                                    Mutants caught

@@ -23,3 +23,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,37b5eee,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; 45.71 mW; IR 0.439% VDD 0.483% VSS
 011,37b5eee,engine,final,41.3,0,20.1,0,0,3533.7,make signoff from a clean checkout; SIGNOFF OPEN (mutants 25 of 30); drc 564 windows no class beyond stock; lvs pass; 1 gcell edge over adjusted capacity with free tracks; IR 1.621% VDD 1.666% VSS; 373.3 mW; own flat timing fails shift fast hold -2.46 ps at s_axil_rvalid
 012,4b65db7,engine,mutants,,,,,,,partial sign-off (bench and mutants only) with the merge run: 26 of 30 caught (86.7%); control 15 of 20
+013,7bc0269,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout (stopped during the engine's sign-off); slice SIGNOFF PASS
+013,7bc0269,engine,final,,,,,,,AXI4-Lite outputs repaired with 60 ps extra hold: too little (functional reference 72.3 ps before the shift one at FF); flat timing shift fast still -2.46 ps; trial with 100 ps: flat timing 4 of 4 on the router's parasitics
+014,0277848,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; 45.71 mW; IR 0.439% VDD 0.483% VSS
+014,0277848,engine,final,41.3,0,20.1,0,0,3533.8,make signoff from a clean checkout; SIGNOFF PASS; drc 564 windows no class beyond stock; lvs pass; 1 gcell edge over adjusted capacity with free tracks; IR 1.621% VDD 1.666% VSS; 373.3 mW; mutants 26 of 30; own flat timing 4 of 4 (hold +9.80 ps worst)

@@ -1,7 +1,7 @@
 name,figure,value
 engine,bench_build_max_cycles,1164
 engine,bench_cycles_per_block,397.22
-engine,cell_area_um2,3533.71
+engine,cell_area_um2,3533.78
 engine,core_area_um2,28546.3
 engine,die_area_um2,274259
 engine,excepted_endpoints,267
@@ -13,7 +13,7 @@ engine,power_mw,373.317
 engine,setup_slack_ns,0.041299
 engine,synth_cells,12344
 engine,timed_endpoints,25116
-engine,wire_length_um,620942
+engine,wire_length_um,620945
 slice,bench_build_max_cycles,1164
 slice,bench_cycles_per_block,397.22
 slice,cell_area_um2,8112.88

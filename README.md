@@ -11,20 +11,15 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Engine routed: eight slices in two rows around the spine](doc/pictures/engine_routed.png)
 
-**Status: the slice is signed off, the engine is not.** `make signoff` was
-run from a clean checkout of commit `37b5eee` (run 011 in `runs/`). The
-slice's whole sign-off run ended in `SIGNOFF PASS`. The engine's ended in
-`SIGNOFF OPEN`: every check passed, DRC over 564 windows and LVS among them,
-except its mutant score (25 of 30, 85% needed), which was listed in
-`signoff/pending`. Every own check passed except flat timing, which reads one
-port path in shift mode at the fast corner 2.46 ps short of hold, where the
-engine's sign-off gives the same path +45.7 ps. The flat timer checks an
-output's hold against the late clock arrival at the port budget's reference
-pin, the sign-off's timer against the early one, 48 ps sooner. That row is
-open in `signoff/pending`. After the run, a new bench run raised the engine's mutant
-score to 26 of 30 (run 012, a partial run of the bench and mutants only), and
-that row was removed. The engine has not yet had a whole sign-off run with
-that bench.
+**Status: both levels are signed off.** `make signoff` was run from a
+clean checkout of commit `0277848` (run 014 in `runs/`). The whole sign-off
+run of each level ended in `SIGNOFF PASS`, with DRC over 564 windows of the
+engine and LVS at both levels among the checks, and every own check passed,
+flat timing across the hierarchy among them. `signoff/pending` is empty. The
+previous such run (run 011, commit `37b5eee`) had left two items open: the
+engine's mutant score, which a new bench run closed (run 012), and a flat
+timing hold miss of 2.46 ps at an AXI4-Lite output in shift mode, which the
+layout now repairs with more hold on those outputs (run 013).
 
 ## RTL freeze
 
@@ -40,31 +35,31 @@ The outlines are frozen with it.
 ## Targets and results
 
 Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties, from run
-011 (`make signoff` at commit `37b5eee`), unless a row names another run.
+014 (`make signoff` at commit `0277848`), unless a row names another run.
 Throughput comes from the bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (SIGNOFF PASS) | run 011 |
-| Core clock, engine | 943 ps | setup +41.3 ps, hold +20.1 ps, every mode and corner | run 011 |
-| Flat timing across the hierarchy | no negative slack | func: +22.6 ps setup, +9.8 ps hold; shift fast: hold -2.46 ps at a port (open) | `scripts/flat_timing.sh`, run 011 |
+| Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (SIGNOFF PASS) | run 014 |
+| Core clock, engine | 943 ps | setup +41.3 ps, hold +20.1 ps, every mode and corner (SIGNOFF PASS) | run 014 |
+| Flat timing across the hierarchy | no negative slack | func: setup +22.63 ps, hold +9.80 ps; shift: setup +4,910.77 ps, hold +9.80 ps (both modes at SS and FF) | `scripts/flat_timing.sh`, run 014 |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
-| Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS | run 011 |
-| Static IR drop, engine share | 1.8% at full load | 1.621% VDD, 1.666% VSS | run 011 |
-| Full-load power | | slice 45.71 mW (37.92 mW of it in SRAMs); engine 373.3 mW | run 011 |
-| Idle and two-slice power | 15% and 38% of full-load cell power | 3.08% and 27.18% (2.73 and 24.07 of 88.57 mW) | `scripts/power_ratios.sh`, run 011 |
-| SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh`, run 011 |
-| Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py`, run 011 |
-| Channels between slices | at most 10 um | 5.18 to 5.62 um | `scripts/check_floorplan.py`, run 011 |
-| Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh`, run 011 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 011 |
-| SLVT share | at most 25% | slice 3.18%, engine 3.05% | `scripts/netlist_shares.py`, run 011 |
-| DRC | no class beyond a stock block's | none at either level (slice 61 windows, engine 564) | run 011 |
-| LVS | pass | pass at both levels | run 011 |
-| Coverage | lines and branches at least 90% | slice 100% and 99.9%; engine 99.8% and 99.6% | run 011 |
-| Mutants | at least 85% | slice 26 of 30; engine 26 of 30 with the `merge` run (25 of 30 in run 011) | runs 011 and 012 |
-| Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top, as sign-off counts the synthesized netlists | run 011 |
+| Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS | run 014 |
+| Static IR drop, engine share | 1.8% at full load | 1.621% VDD, 1.666% VSS | run 014 |
+| Full-load power | | slice 45.71 mW (37.92 mW of it in SRAMs); engine 373.3 mW | run 014 |
+| Idle and two-slice power | 15% and 38% of full-load cell power | 3.08% and 27.18% (2.73 and 24.07 of 88.57 mW) | `scripts/power_ratios.sh`, run 014 |
+| SRAM enables in an idle slice | none | none in 229 checks | `scripts/sram_idle.sh`, run 014 |
+| Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py`, run 014 |
+| Channels between slices | at most 10 um | 5.18 to 5.62 um | `scripts/check_floorplan.py`, run 014 |
+| Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh`, run 014 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 014 |
+| SLVT share | at most 25% | slice 3.18%, engine 3.05% | `scripts/netlist_shares.py`, run 014 |
+| DRC | no class beyond a stock block's | none at either level (slice 61 windows, engine 564) | run 014 |
+| LVS | pass | pass at both levels | run 014 |
+| Coverage | lines and branches at least 90% | slice 100% and 99.9%; engine 99.8% and 99.6% | run 014 |
+| Mutants | at least 85% | slice 26 of 30 (control 19 of 20); engine 26 of 30 (control 15 of 20) | run 014 |
+| Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top, as sign-off counts the synthesized netlists | run 014 |
 
 ## Using it
 
@@ -85,7 +80,7 @@ floorplan and scan targets. Other targets: `make bench` (every bench run),
 `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels) and
 `make signoff`, which takes both levels from a clean checkout to GDS, runs the
 whole sign-off at each and then the project's own checks, outside CI. With
-`THREADS=14` it took about three hours (run 011), an hour of it in the
+`THREADS=14` it took 1 h 51 min (run 014), 50 minutes of it in the
 engine's DRC.
 
 ## Layout of the repository
