@@ -75,3 +75,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 274260.0
