@@ -12,7 +12,7 @@ $(ENGINE_LAYOUT)/cts.inputs: $(ENGINE_LAYOUT)/cts.sum
 	touch $@
 
 $(ENGINE_LAYOUT)/grt.sum: FORCE
-	$(call hook_stamp,$(LAYOUT_SCRIPTS)/engine_stream_ndr.tcl)
+	$(call hook_stamp,$(LAYOUT_SCRIPTS)/engine_channels.tcl)
 $(ENGINE_LAYOUT)/grt.inputs: $(ENGINE_LAYOUT)/grt.sum
 	rm -f $(ENGINE_RESULTS)/5_1_grt.odb
 	touch $@

@@ -43,12 +43,14 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/engine_grid.tcl
 # pins: streams on the south edge, the rest on the west edge, scan outputs west or east
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export STREAM_PIN_PITCH_UM = 0.384
+export STREAM_PIN_PITCH_UM = 0.576
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
+export STREAM_CELL_ROWS = 3
+export STREAM_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
 
 # scan, with the two enc_reset_sync instances left out
 export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
@@ -75,22 +77,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/engine_cts_repair.tcl
 export HOLD_SLACK_MARGIN = 25
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_TRUNK_HOP_UM = 35
 
-# stream nets cross the slices at double width and spacing
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/engine_stream_ndr.tcl
+# no thin layers in the channels between slices
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/engine_channels.tcl
 
 # detailed routing, then repair on extracted wires
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 10
-
-# the AXI4-Lite outputs hold 100 ps longer than their budget during that repair: the flow times
-# the functional mode, whose reference for them is an axil_clk register (late clock arrival 267.4 ps
-# at the fast corner in run 013), while shift mode counts them from a core register (339.7 ps);
-# see scripts/README.rst, flat timing
-export ROUTED_OUTPUT_HOLD_PORTS = s_axil_awready s_axil_wready s_axil_bresp s_axil_bvalid \
-	s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid
-export ROUTED_OUTPUT_HOLD_CLOCK = axil_clk
-export ROUTED_OUTPUT_HOLD_EXTRA = 100
 
 # final report and GDS, with the routed slice inside
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
