@@ -132,7 +132,7 @@ ci:
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides
-SIGNOFF_STEPS = signoff-slice signoff-engine layout-check-slice layout-check-engine check-bumps \
+SIGNOFF_STEPS = signoff-slice signoff-engine layout-check-slice layout-check-engine check-bumps clock-balance stream-nets \
 	four-state sram-idle netlist-shares scan-shift flat-timing power-ratios handoff pictures-routed
 .PHONY: $(SIGNOFF_STEPS)
 signoff:

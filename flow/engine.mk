@@ -45,6 +45,28 @@ layout-engine-final: layout-engine-route $(ENGINE_LAYOUT)/final.inputs
 	$(call stale,$(ENGINE_REPORTS)/6_final_summary.txt,$(ENGINE_RESULTS)/6_final.odb) \
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
 
+# clock balance and stream nets of the routed engine, on the flow's extraction
+ENGINE_CHECKS = build/checks/engine
+.PHONY: clock-balance stream-nets
+clock-balance: layout-engine-final
+	mkdir -p $(ENGINE_CHECKS)
+	rm -f $(ENGINE_CHECKS)/clock_balance.tsv
+	for corner in slow typical fast; do \
+		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/clock_balance.tcl CORNERS=$$corner \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc BALANCE_REPORT=$(abspath $(ENGINE_CHECKS))/clock_balance.tsv \
+		RUN_LOG_NAME_STEM=clock_balance_$$corner > $(ENGINE_CHECKS)/clock_balance_$$corner.log 2>&1 \
+		|| { tail -20 $(ENGINE_CHECKS)/clock_balance_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_balance.py $(ENGINE_CHECKS)/clock_balance.tsv --max-difference 20
+
+stream-nets: layout-engine-final
+	mkdir -p $(ENGINE_CHECKS)
+	$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/stream_report.tcl CORNERS=slow \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc STREAM_SLEWS=$(abspath $(ENGINE_CHECKS))/stream_slews.tsv \
+		RUN_LOG_NAME_STEM=stream_report > $(ENGINE_CHECKS)/stream_report.log 2>&1 \
+		|| { tail -20 $(ENGINE_CHECKS)/stream_report.log; exit 1; }
+	$(PYTHON) scripts/stream_nets.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_CHECKS)/stream_slews.tsv --max-slew 288
+
 # abstract of the routed engine for integration, with one corner loaded in each session
 ENGINE_ABSTRACT ?= $(ENGINE_LAYOUT)/abstract
 .PHONY: layout-engine-abstract handoff
