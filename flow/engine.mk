@@ -45,15 +45,16 @@ layout-engine-final: layout-engine-route $(ENGINE_LAYOUT)/final.inputs
 	$(call stale,$(ENGINE_REPORTS)/6_final_summary.txt,$(ENGINE_RESULTS)/6_final.odb) \
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/engine_report.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_final_report
 
-# clock balance and stream nets of the routed engine, on the flow's extraction
+# clock balance and stream nets of the routed engine, on the sign-off's extraction
 ENGINE_CHECKS = build/checks/engine
+ENGINE_SIGNOFF_PARASITICS ?= build/signoff/engine/parasitics
 .PHONY: clock-balance stream-nets
 clock-balance: layout-engine-final
 	mkdir -p $(ENGINE_CHECKS)
 	rm -f $(ENGINE_CHECKS)/clock_balance.tsv
 	for corner in slow typical fast; do \
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/clock_balance.tcl CORNERS=$$corner \
-		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc BALANCE_REPORT=$(abspath $(ENGINE_CHECKS))/clock_balance.tsv \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc BALANCE_PARASITICS=$(abspath $(ENGINE_SIGNOFF_PARASITICS)) BALANCE_REPORT=$(abspath $(ENGINE_CHECKS))/clock_balance.tsv \
 		RUN_LOG_NAME_STEM=clock_balance_$$corner > $(ENGINE_CHECKS)/clock_balance_$$corner.log 2>&1 \
 		|| { tail -20 $(ENGINE_CHECKS)/clock_balance_$$corner.log; exit 1; }; \
 	done
@@ -62,7 +63,7 @@ clock-balance: layout-engine-final
 stream-nets: layout-engine-final
 	mkdir -p $(ENGINE_CHECKS)
 	$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/stream_report.tcl CORNERS=slow \
-		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc STREAM_SLEWS=$(abspath $(ENGINE_CHECKS))/stream_slews.tsv \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc STREAM_SPEF=$(abspath $(ENGINE_SIGNOFF_PARASITICS))/SS.spef STREAM_SLEWS=$(abspath $(ENGINE_CHECKS))/stream_slews.tsv \
 		RUN_LOG_NAME_STEM=stream_report > $(ENGINE_CHECKS)/stream_report.log 2>&1 \
 		|| { tail -20 $(ENGINE_CHECKS)/stream_report.log; exit 1; }
 	$(PYTHON) scripts/stream_nets.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_CHECKS)/stream_slews.tsv --max-slew 288

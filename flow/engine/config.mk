@@ -43,14 +43,15 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/engine_grid.tcl
 # pins: streams on the south edge, the rest on the west edge, scan outputs west or east
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export STREAM_PIN_PITCH_UM = 0.576
+export STREAM_PINS_PER_GAP = 3
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
 export STREAM_CELL_ROWS = 3
-export STREAM_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
+export STREAM_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
+export STREAM_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # scan, with the two enc_reset_sync instances left out
 export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
@@ -80,8 +81,11 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_HOP_UM = 35
 
-# no thin layers in the channels between slices
+# no thin layers in the channels between slices, and a gap beside the M7 straps where the
+# streams cross
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/engine_channels.tcl
+export STREAM_STRAP_GAP_UM = 0.2
+export STREAM_FENCE_REACH_UM = 0.5
 
 # detailed routing, then repair on extracted wires
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl

@@ -2,14 +2,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# the sign-off's functional mode, one corner in this session
+# the sign-off's functional mode and extraction, one corner in this session
+set corner $::env(CORNERS)
+read_spef $::env(BALANCE_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(TIMING_SDC_SOURCE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
-set corner $::env(CORNERS)
 set out [open $::env(BALANCE_REPORT) a]
 set core [mean_clock_arrival core_clk]
 set axil [mean_clock_arrival axil_clk]

@@ -38,12 +38,55 @@ foreach prefix {s_lit_ m_enc_} {
     }
   }
 }
-set pitch $::env(STREAM_PIN_PITCH_UM)
-set x [expr {($die_x1 + $die_x2) / 2.0 - $pitch * ([llength $stream] - 1) / 2.0}]
-foreach name $stream {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $die_y1] -force_to_die_boundary
-  set x [expr {$x + $pitch}]
+# Each stream net crosses the south row of slices straight up on M7 between two supply
+# straps. Wires side by side there took up to 45 fF from each other, so the pins stand a few
+# to a gap between the straps, spread evenly and clear of them, in the gaps nearest the middle.
+set m7 [[ord::get_db_tech] findLayer M7]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] == $m7 && [$wire yMin] <= $spine_bottom && [$wire yMax] >= $spine_bottom} {
+        lappend straps [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+      }
+    }
+  }
 }
+set straps [lsort -unique -real -index 0 $straps]
+set clear $::env(STREAM_STRAP_GAP_UM)
+set gaps {}
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+  set from [expr {[lindex $left 1] + $clear}]
+  set to [expr {[lindex $right 0] - $clear}]
+  if {$to > $from} {
+    lappend gaps [list $from $to]
+  }
+}
+set per_gap $::env(STREAM_PINS_PER_GAP)
+set needed [expr {([llength $stream] + $per_gap - 1) / $per_gap}]
+if {[llength $gaps] < $needed} {
+  error "[llength $gaps] gaps between M7 straps for $needed groups of stream pins"
+}
+set middle_x [expr {($die_x1 + $die_x2) / 2.0}]
+set first 0
+foreach gap $gaps {
+  if {([lindex $gap 0] + [lindex $gap 1]) / 2.0 < $middle_x} {
+    incr first
+  }
+}
+set first [expr {max(0, min([llength $gaps] - $needed, $first - $needed / 2))}]
+set index 0
+foreach name $stream {
+  lassign [lindex $gaps [expr {$first + $index / $per_gap}]] from to
+  set x [expr {$from + ($to - $from) * ($index % $per_gap + 0.5) / $per_gap}]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $die_y1] -force_to_die_boundary
+  incr index
+}
+puts [format "stream pins in %d gaps between M7 straps, from %.2f to %.2f um" $needed \
+  [lindex [lindex $gaps $first] 0] [lindex [lindex $gaps [expr {$first + $needed - 1}]] 1]]
 
 # clock at the spine on the west edge, the rest of the control and test ports beside it;
 # each scan output goes to the side edge nearer its driver

@@ -55,6 +55,12 @@ foreach bterm [$block getBTerms] {
       lappend found [$iterm getInst]
     }
   }
+  # timing-driven placement may have taken an input's buffer out
+  if {[llength $found] == 0 && [$bterm getIoType] == "INPUT"} {
+    insert_buffer -buffer_cell $::env(STREAM_INPUT_BUFFER) -net [$net getName] \
+      -buffer_name stream_input -net_name stream_input
+    set found [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  }
   if {[llength $found] != 1} {
     error "[$bterm getName] has [llength $found] port cells"
   }

@@ -2,12 +2,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# the sign-off's functional mode at the slow corner, on extracted wires
+# the sign-off's functional mode at the slow corner, on the sign-off's extraction
+read_spef $::env(STREAM_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(TIMING_SDC_SOURCE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 set out [open $::env(STREAM_SLEWS) w]
 puts $out "port\tdirection\tdriver\tpin\tslew_ps"
