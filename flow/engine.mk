@@ -70,7 +70,7 @@ stream-nets: layout-engine-final
 
 # abstract of the routed engine for integration, with one corner loaded in each session
 ENGINE_ABSTRACT ?= $(ENGINE_LAYOUT)/abstract
-.PHONY: layout-engine-abstract handoff
+.PHONY: layout-engine-abstract
 layout-engine-abstract: layout-engine-final
 	mkdir -p $(ENGINE_ABSTRACT)
 	$(call stale,$(ENGINE_ABSTRACT)/enc_engine.sdc,$(ENGINE_RESULTS)/6_final.odb) \
@@ -80,19 +80,3 @@ layout-engine-abstract: layout-engine-final
 		$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=$$corner \
 		ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
-
-# views for integration: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
-HANDOFF ?= build/handoff
-handoff: layout-slice-abstract layout-engine-abstract
-	mkdir -p $(HANDOFF)/slice $(HANDOFF)/engine
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/slice/enc_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/slice/enc_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/slice/enc_slice.spef
-	cp $(SLICE_ABSTRACT)/enc_slice.lef $(SLICE_ABSTRACT)/enc_slice_*.lib $(HANDOFF)/slice/
-	cp constraints/slice_func.sdc constraints/slice_shift.sdc $(HANDOFF)/slice/
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/enc_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/engine/enc_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/engine/enc_engine.spef
-	cp $(ENGINE_ABSTRACT)/enc_engine.lef $(ENGINE_ABSTRACT)/enc_engine_*.lib $(HANDOFF)/engine/
-	cp constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
-	ls -l $(HANDOFF)/slice $(HANDOFF)/engine

@@ -58,5 +58,10 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice holds no reset synchronizer, so test_mode has no load; the port keeps the test interface that the engine wires to every slice"
 
+# pin order from the final DEF, written by scripts/pin_order.py before the sign-off run
+[[rebuilt]]
+committed = "doc/pins/slice.csv"
+built = "build/pins/slice.csv"
+
 [power]
 workload = "test=workload"
