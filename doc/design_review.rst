@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. A second
-review of the plan added the R2 rows. Each row gives the failing case, its
+review of the plan added the R2 rows, and a reading of the first signed-off
+layout (run 014) the R3 rows. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. The status of each test
 is kept in :doc:`verification`.
 
@@ -116,3 +117,33 @@ is kept in :doc:`verification`.
        reset an accepted request completes with SLVERR and a valid response
        is held until taken.
      - Core reset run with a read and a write outstanding.
+   * - R3-1
+     - moderate
+     - The ``axil_clk`` delay chain of light BUFx2 stages was tuned at SS
+       only. It slows down more from FF to SS than the core tree, so at FF
+       ``axil_clk`` reached the engine's registers 30 ps before ``core_clk``
+       (72 ps against the shift-mode reference at the outputs), and 41
+       AXI4-Lite outputs needed 100 ps of extra hold in the routed repair.
+     - The chain mixes core-trunk stages (BUFx12f driving 35 um hops) with
+       light stages, chosen on the SS and FF estimates together. The extra
+       output hold is removed.
+     - ``make clock-balance``: mean arrivals within 20 ps at SS, TT and FF,
+       and no negative slack between the clocks; flat timing across the
+       hierarchy in both modes.
+   * - R3-2
+     - moderate
+     - The stream ports' slew was 314.1 ps against 320 at a cell pin and up
+       to 388 ps at an output port. Output drivers stood up to 130 um aside
+       of their pins, and the double-width rule was never drawn, because
+       the kit allows only tabled widths on M5 to M7 (0.032 um, then
+       0.16 um on M7); it only took global-routing capacity over the slices,
+       where 206 nets gave it up. A wire beside an M7 strap or between two
+       stream wires on adjacent tracks took up to 45 fF of coupling.
+     - No rule. Each stream port's cell stands straight above its pin in the
+       spine's lowest rows (outputs on BUFx12f). The pins stand three to a
+       gap between M7 straps, wires keep 0.2 um from the straps, input wires
+       are fenced apart over the slice row, and only M7 is open for the
+       crossing.
+     - ``make stream-nets``: every switching stream net at most 288 ps at
+       SS on the sign-off's extraction, with its length by layer. Four nets
+       still miss it (``signoff/pending``).
