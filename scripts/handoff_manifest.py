@@ -19,7 +19,8 @@ def views(level):
     """Hand-off files of a level, each with the kind of run that made it."""
     name = "enc_" + level
     files = {"%s/%s.gds" % (level, name): "layout", "%s/%s.lef" % (level, name): "layout",
-             "%s/%s.v" % (level, name): "layout", "%s/%s_pins.csv" % (level, name): "layout"}
+             "%s/%s.v" % (level, name): "layout", "%s/%s_pins.csv" % (level, name): "layout",
+             "%s/%s_scan_chains.csv" % (level, name): "layout"}
     for corner in CORNERS:
         files["%s/%s_%s.lib" % (level, name, corner)] = "layout"
         files["%s/%s_%s.spef" % (level, name, corner)] = "signoff"
