@@ -128,9 +128,11 @@ signoff-design-slice:
 signoff-design-engine:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine -j $(THREADS)
 
+# the engine's mutants take most of the time, so the other steps run beside them on half the threads
+CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci:
-	@sh scripts/ci.sh signoff-design-slice signoff-design-engine place-slice equivalence-slice-placed \
-		early-slice early-engine check-floorplan
+	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(CI_SIDE_THREADS) signoff-design-slice \
+		place-slice equivalence-slice-placed early-slice early-engine check-floorplan
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides
