@@ -28,6 +28,7 @@ include tools/synthesis.mk
 -include flow/flow.mk
 include scripts/handoff.mk
 include scripts/paths.mk
+include scripts/power.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
 	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan ci signoff \
@@ -136,8 +137,9 @@ ci:
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides
-SIGNOFF_STEPS = signoff-slice signoff-engine layout-check-slice layout-check-engine check-bumps clock-balance stream-nets \
-	four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios handoff pictures-routed
+SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
+	stream-nets four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios power-table handoff \
+	pictures-routed
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@sh scripts/ci.sh $(SIGNOFF_STEPS)

@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: scripts/power_ratios.sh [--engine DIR] [--slice DIR] [--activity DIR]
-#   [--idle-limit PCT] [--two-slice-limit PCT] [--min-annotated PCT] [--threads N]
+#   [--idle-limit PCT] [--two-slice-limit PCT] [--min-annotated PCT] [--threads N] [--out DIR]
 set -e
 cd "$(dirname "$0")/.."
 
@@ -11,6 +11,7 @@ idle_limit=15
 two_slice_limit=38
 min_annotated=95
 threads=4
+out=build/checks/power
 while [ $# -gt 0 ]; do
   case $1 in
     --engine) engine=$2; shift 2 ;;
@@ -20,11 +21,11 @@ while [ $# -gt 0 ]; do
     --two-slice-limit) two_slice_limit=$2; shift 2 ;;
     --min-annotated) min_annotated=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
     *) echo "unknown option $1"; exit 2 ;;
   esac
 done
 
-out=build/checks/power
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out/inputs/engine" "$out/inputs/slice" "$out/sim" "$out/runs"
@@ -94,6 +95,15 @@ if [ -z "$activity" ]; then
       --out "$folder/pins.saif" > "$folder/pins.log" 2>&1 &
   done
   wait
+
+  # the netlists behind each activity file
+  for run in $runs; do
+    md5sum "$out/inputs/engine/6_final.v" "$out/inputs/slice/6_final.v" | cut -d' ' -f1 > "$out/runs/${run%%:*}/netlists.md5"
+  done
+else
+  for run in $runs; do
+    rm -f "$out/runs/${run%%:*}/netlists.md5"
+  done
 fi
 
 failed=0
@@ -133,11 +143,14 @@ for run in $runs; do
     continue
   fi
 
+  mkdir -p "$folder"
+  rm -f "$folder/instances.tsv" "$folder/sram_pins.tsv"
   POWER_LIB_DIR=$lib_dir \
   POWER_ENGINE_NETLIST=$out/inputs/engine/6_final.v POWER_ENGINE_SPEF=$out/inputs/engine/6_final.spef \
   POWER_SLICE_NETLIST=$out/inputs/slice/6_final.v POWER_SLICE_SPEF=$out/inputs/slice/6_final.spef \
   POWER_CLOCKS="$clocks" \
   POWER_ACTIVITY=$saif POWER_SCOPE=enc_engine POWER_RUN=$name \
+  POWER_INSTANCES=$folder/instances.tsv POWER_SRAM_PINS=$folder/sram_pins.tsv \
     tools/power_report.sh scripts/power_ratios.tcl "$folder/power.log" "$threads" || true
 
   result=$(grep "^POWER-RESULT $name " "$folder/power.log" || true)

@@ -66,3 +66,46 @@ set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
 report_power
 puts [format "POWER-RESULT %s total %.6e macro %.6e engine %.6e engine_cells %d slices %d macros %d" \
   $::env(POWER_RUN) $total $macro $engine $engine_cells [llength $slices] [llength $macro_cells]]
+
+# every cell's power by group, and the activity on the SRAM control pins
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set group [dict create]
+  foreach cell [all_registers -cells] {
+    dict set group [get_full_name $cell] sequential
+  }
+  foreach pin [get_pins -hierarchical * -filter {direction == output}] {
+    if {[llength [get_property $pin clocks]]} {
+      dict set group [get_full_name [$pin instance]] clock
+    }
+  }
+
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  set sram_pins {}
+  foreach inst [sta::network_leaf_instances] {
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[string match fake* $cell]} {
+      set kind sram
+      lappend sram_pins {*}[get_pins -of_objects $inst -filter "direction == input"]
+    } elseif {[dict exists $group $name]} {
+      set kind [dict get $group $name]
+    } else {
+      set kind combinational
+    }
+    puts $table [join [list $name $cell $kind {*}[sta::instance_power $inst $scene]] \t]
+  }
+  close $table
+
+  # density in transitions per second, duty as the share of time high
+  set table [open $::env(POWER_SRAM_PINS) w]
+  puts $table "pin\tdensity_per_s\tduty\torigin"
+  foreach pin $sram_pins {
+    if {[lindex [split [get_full_name $pin] /] end] ni {clk ce_in we_in rclk wclk ren_in wen_in}} {
+      continue
+    }
+    puts $table [join [list [get_full_name $pin] {*}[get_property $pin activity]] \t]
+  }
+  close $table
+  puts "POWER-INSTANCES $::env(POWER_RUN) written"
+}
