@@ -71,7 +71,8 @@
   "bench": {
     "top": "enc_engine_tb",
     "files": [
-      "tb/enc_engine_tb.sv"
+      "tb/enc_engine_tb.sv",
+      "tb/enc_sram_models.sv"
     ],
     "inc": [],
     "data": [

@@ -59,7 +59,8 @@
       "rtl/enc_slice_gate.v",
       "rtl/enc_spine_segment.v",
       "rtl/enc_engine.v",
-      "tb/enc_engine_tb.sv"
+      "tb/enc_engine_tb.sv",
+      "tb/enc_sram_models.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +78,8 @@
       "+test=mask_mode",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=registers"
+      "+test=registers",
+      "+test=merge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,7 +16,8 @@ in every mode with one to three lanes, the reciprocal rule for every frequency,
 and package-merge lengths against an independent optimum under the 11-bit
 limit. It fails on copies with the reciprocal rounded down, the tie rule
 reversed, the deficit on the wrong symbol and the flush order reversed.
-``model/gen_cases.py`` writes the bench's case sets into ``tests/cases/``.
+``model/gen_cases.py`` writes the bench's case sets into ``tests/cases/``, and
+``tb/gen_reader_cases.py`` writes the reader set from the model.
 
 =============  ======  =========  ===================================================
 Set            Blocks  Bytes      Content
@@ -29,6 +30,8 @@ Set            Blocks  Bytes      Content
 ``short``      32      1,135      small blocks for the reset and back-pressure runs
 ``merge``      5       1,310      Fibonacci counts 1 to 34 under 2 to 31 equal
                                   counts, Huffman forced, codes of 9 to 10 bits
+``reader``     4       5,899      histograms 0, 43, 165 and 244 of the builder's
+                                  random unit vectors (seed 7), Huffman forced
 =============  ======  =========  ===================================================
 
 Engine bench
@@ -42,31 +45,68 @@ behavioural engine with 30 injected faults while the bench was written, and
 the ``one_slice`` run hangs on a dispatcher copy with one slot credit too
 many. A failed run prints ``BENCH FAIL`` and exits with a non-zero code.
 
+Every run also holds each SRAM enable to the life of a block that uses the
+SRAM, and the runs at full rate check the cycle budgets of the phases, as
+``tb/README.rst`` states. The bench sees the enables through its own copies of
+the SRAM models in ``tb/enc_sram_models.sv``, which report each enabled cycle.
+These checks were seen to fail on copies of the RTL, each with one fault and
+built with the bench, while every run passed on the RTL itself.
+
+========================================  ===================================================
+Fault in the copy                         Failure
+========================================  ===================================================
+enable of input-buffer bank 1 held high   ``idle``: input buffer of each slice enabled in
+                                          cycles 1 to 91, before any block
+output-buffer reads also during a raw     ``mixed``, ``registers``, ``backpressure``: output
+lane                                      buffer enabled while the slice held only a raw frame
+code-table read of lane 0 held high       ``idle``: code table of each slice enabled with no
+                                          block
+count feed emitting every other cycle     ``one_slice``: 5,215 cycles between two frames of
+                                          slice 0 (limit 4,096), also in ``two_slice`` and
+                                          ``workload``
+output link sending every other cycle     ``workload``, ``one_slice``: a frame took 558 cycles
+                                          from first to last beat (limit 512)
+``models/fakeram_256x64.v`` compiled      ``idle``: no SRAM model reports to the bench
+ahead of the bench's models
+========================================  ===================================================
+
+The reader blocks were found with the builder unit bench on a copy in which a
+leaf reader counts a run in flight twice when a grant and a delivery meet.
+With that reader in one package-merge level, 80 to 202 of the first 300
+histograms of the random set (seed 7) hang the build when the level is 1 to 7,
+but only 5 to 9 when it is 8 to 11. The four blocks together hang it at each of
+levels 6 to 11.
+
 The sign-off command also runs the bench on the RTL as its mutation check
 reads it, through a netlist writer and a two-state simulator. That form first
 failed: a compaction loop in the builder stored fields at a variable position,
 which came back as an out-of-range part select and read as zero. The loop now
 stores at constant positions, and both forms pass.
 
-The figures below come from the Verilator build of the bench on the RTL at the
-commit named in ``runs/``.
+The figures below come from the sign-off command's bench check on the RTL
+(``signoff run signoff/engine.toml --only design,bench,coverage,mutants``). A
+slice interval is the longest time between two frames of one slice, and a
+drain the longest time from a frame's first beat to its last.
 
-==================  ===========  ======================================
+==================  ===========  ======================================================
 Run                 Result       Figures
-==================  ===========  ======================================
-``workload``        pass         397.22 cycles per block (limit 512),
-                                 longest build 1,164 cycles
-``idle``            pass
-``two_slice``       pass
-``one_slice``       pass         five full blocks back to back into slice 0
-``mixed``           pass         longest build 1,143 cycles
+==================  ===========  ======================================================
+``workload``        pass         397.22 cycles per block (limit 512), longest build
+                                 1,164 cycles, slice interval 3,214 (limit 4,096),
+                                 drain 281 (limit 512)
+``idle``            pass         only the histogram files enabled, until the stream
+                                 opens
+``two_slice``       pass         slice interval 3,214, drain 281
+``one_slice``       pass         five full blocks back to back into slice 0, slice
+                                 interval 3,203, drain 281
+``mixed``           pass         longest build 1,455 cycles
 ``backpressure``    pass
 ``mask_mode``       pass
 ``reset_core``      pass
 ``reset_axil``      pass
 ``registers``       pass
-``merge``           pass         40 frames, longest build 821 cycles
-==================  ===========  ======================================
+``merge``           pass         72 frames, longest build 973 cycles
+==================  ===========  ======================================================
 
 Unit benches
 ------------
@@ -116,45 +156,105 @@ The results of each run are in ``runs/``.
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants on the RTL, with
-the engine bench as the only bench. The figures below come from run 014
-(``make signoff`` at commit ``0277848``), whose bench includes the ``merge``
-run; run 012 had given the engine the same mutant figures in a partial run.
-The slice's configuration runs the ten older runs.
+The sign-off command measures coverage and draws mutants on the RTL, with the
+engine bench as the only bench. Both levels run all eleven runs. The figures
+below come from ``signoff run signoff/engine.toml --only
+design,bench,coverage,mutants -j 6`` and the same command with
+``signoff/slice.toml``, on the RTL of commit ``f97ac10`` with the bench that
+adds the SRAM and cycle checks and the reader blocks. Bench time is the
+processor time of all runs that the bench check reports, which moves with the
+load on the machine.
 
-=========  ==========================================  ==========================================
-Level      Coverage                                    Mutants caught
-=========  ==========================================  ==========================================
-slice      lines 100%, branches 99.9%                  26 of 30 (86.7%), control 19 of 20
-engine     lines 99.8%, branches 99.6%                 26 of 30 (86.7%), control 15 of 20
-=========  ==========================================  ==========================================
+=========  ==============================  ==================================  ==========
+Level      Coverage                        Mutants caught                      Bench time
+=========  ==============================  ==================================  ==========
+slice      lines 100%, branches 99.9%      27 of 30 (90%), control 19 of 20    6.9 s
+                                           (95%)
+engine     lines 99.8%, branches 99.6%     28 of 30 (93.3%), control 16 of 20  7.3 s
+                                           (80%)
+=========  ==============================  ==================================  ==========
 
-Two survivors led to new blocks in the ``mixed`` set: a sorter entry that
-only a block with many counts of 256 and more reaches, and a package-merge
-queue flag that only histograms with small counts repeated two to four times
-reach. A builder unit run with 1,500 random histograms found the second.
+The same command on the bench before these checks caught 26 of 30 and 15 of
+20 at the engine and 26 of 30 and 19 of 20 at the slice, with bench times of
+10.0 and 9.5 s on a busier machine. Counted in instructions with
+``valgrind --tool=callgrind``, which the load does not move, the engine's
+eleven runs grew from 20.6 to 22.7 billion (10%). The reader blocks add 1.0
+billion to ``merge``, and the SRAM reports add 1 to 9% to each other run. The
+slice's runs grew from 20.1 to 22.8 billion, of which 1.7 billion is the
+``merge`` run that its configuration now runs as well.
 
-The engine's run at commit ``37b5eee`` caught 25 of 30. Two survivors stick
-bits that no legal block sets: bit 12 of a lane's count, which stays below
-2,049, and bit 10 of a count-of-counts entry, which stays below 257. One holds
-an input buffer SRAM enable on, which costs power only and which
-``scripts/sram_idle.sh`` catches. One adds output-buffer reads during a raw
-drain that nothing uses. None of these four changes a port of the engine. The
-fifth inverts the comparison that picks component 7 of the partial run in the
-top level of the package merge, in slice 5 only. It changes the code lengths
-only when a build ends on a tail load with leaves left to subtract while some
-code is 9 bits or longer, which no block in the sets did on slice 5.
+Four survivors of the earlier bench are now caught. The numbers are those of
+the draw.
 
-The ``merge`` set and run were added for it. Each of its five blocks has nine
-Fibonacci counts under a group of equal counts, and the run sends each block
-eight times with every slice enabled, so that every slice builds every code.
-A copy of the RTL with the mutation in slice 5 alone passes the ten older runs
-and fails ``merge`` on each of the five blocks' slice-5 copies (Kraft sums of
-2,052/2,048 and 2,056/2,048). A first attempt that appended small blocks to
-the ``short`` set was dropped, because it changed the order in which
-``backpressure`` deals blocks to slices and so lost a code-table mutant in
-slice 3 (24 of 30 in its trial run). The sign-off's mutation check with the
-``merge`` run (``signoff run --only bench,mutants`` at the commit that adds
-it) caught 26 of 30 (86.7%) and 15 of 20 control mutants (75%, at least 70%).
-The control survivors are an input-buffer bank arbitration term, the sorter
-comparison, a leaf reader's in-flight count, and two lane activity terms.
+======  ======  =========================================================  ================================
+Level   Mutant  Change                                                     Caught by
+======  ======  =========================================================  ================================
+engine  12      enable of input-buffer bank 1 in slice 3 held high         SRAM enables, ``idle``: enabled
+                                                                           before slice 3 held a block
+engine  15      output buffers of slice 5 also read while a raw lane       SRAM enables, ``reset_core``:
+                drains                                                     enabled while slice 5 held only
+                                                                           a raw frame
+engine  98      the level-8 leaf reader of slice 1 counts a run in         ``merge``: a reader block never
+                flight twice when a grant and a delivery meet              leaves slice 1
+slice   29      code-table read of lane 0 held high                        SRAM enables, ``idle``
+======  ======  =========================================================  ================================
+
+The remaining survivors leave every frame, register and SRAM enable as the
+specification allows. Seven of them change nothing in any run, and no legal
+input can make them differ.
+
+======  ======  ==========================================================================================
+Level   Mutant  Change, and why nothing observable differs
+======  ======  ==========================================================================================
+engine  4       Bit 10 of a count-of-counts field stuck at 0 in the compaction of slice 2. A field counts
+                the symbols that share one count, at most 256, and the census writes 9-bit totals into
+                a file that the summing step has cleared, so the bit is never set.
+engine  5       Bit 12 of the third histogram update in flight in lane 0 of slice 4 stuck at 0. A lane
+                counts at most 2,048 bytes of a block, so a count never reaches 4,096.
+engine  94      The comparison of entry 14 in the sorter of counts of 256 or more in slice 3 stuck at
+                0. It matters only when a sixteenth such count is smaller than the fifteenth held,
+                which takes more than 16 x 256 = 4,096 bytes.
+engine  101     The activity flag of lane 0 in slice 1 is set at a start even for an empty segment.
+                A coded block has at least two bytes, so lane 0 never starts empty. Coverage shows
+                that the empty-segment branch of the lane start is never taken.
+slice   9       Bit 6 of the level-8 threshold weight stuck at 0 where the builder tests a count for
+                equality with it. A symbol at level 8 has a code of 9 bits or more. By the Fibonacci
+                bound a Huffman code gives that to a count of 64 or more only in a block of at
+                least 64 x 89 = 5,696 bytes, and a hill-climbing search from 300 histograms with
+                the model's limited code found no count above 39 at level 8.
+slice   18      The clock gate of the output register of input-buffer bank 1 is open in every cycle
+                after reset, not only after a read. The register then reloads the word that the SRAM
+                holds on its output since the last read, so its content never changes.
+slice   96      Lane 1 loads its input-slot register in every cycle, not only at its start. The slot
+                that it is given changes only when the next encode is commanded, while the lane is
+                idle.
+======  ======  ==========================================================================================
+
+Three survivors change timing alone, within every bound that the
+specification gives, so no test written from it can reject them.
+
+======  ======  ==========================================================================================
+Level   Mutant  Change
+======  ======  ==========================================================================================
+engine  93      The round-robin pointer between the two lanes' count reads at input-buffer bank 1 of
+                slice 0 returns to lane 0 whenever no count read meets the bank. The order in which
+                two count reads that meet on the bank are served changes in ``mask_mode`` and
+                ``reset_axil``. Counts do not depend on it, and the ports are the same to the cycle
+                in every run.
+engine  107     The activity flag of lane 1 in slice 2 is loaded in every cycle but the start cycle.
+                In ``mask_mode`` lane 1 starts one block a cycle late, so its SRAM reads move by a
+                cycle inside the block's life. The ports are the same to the cycle in every run.
+slice   27      The clock gate of lane 1's histogram is fed the inverted clock, so those registers
+                take the falling edge. Every count is the same and frames leave 1 to 5 cycles
+                earlier. In silicon this is a half-cycle path, which timing sign-off sees.
+======  ======  ==========================================================================================
+
+The ``merge`` set was added earlier for a package-merge comparison in slice 5
+that only a build ending on a tail load reaches while some code is 9 bits or
+longer. Each of its five blocks has nine Fibonacci counts under a group of
+equal counts, and the run sends each block eight times with every slice
+enabled, so that every slice builds every code. Adding the blocks to the
+``short`` set instead changed the order in which ``backpressure`` deals blocks
+to slices and lost a code-table mutant in slice 3. The reader blocks therefore
+go into ``merge`` as well, which deals each block to every slice whatever the
+order.

@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -25,8 +26,19 @@ def main():
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # the bench sees the same files as the sign-off build: RTL, macro models, then the bench
-    sources = design["files"] + arguments.models + bench["files"]
+    # the bench sees the same files as the sign-off build: RTL, macro models, then the bench;
+    # a model of a module that the bench defines itself is left out, as sign-off leaves it out
+    defined = set()
+    for name in bench["files"]:
+        with open(name) as handle:
+            defined.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+    models = []
+    for name in arguments.models:
+        with open(name) as handle:
+            modules = set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+        if not modules or not modules <= defined:
+            models.append(name)
+    sources = design["files"] + models + bench["files"]
     build = [
         "verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", bench.get("timescale", "1ns/1ps"),
         "--top-module", bench["top"], "-j", arguments.threads, "--Mdir", str(out / "obj"), "-o", "bench",

@@ -4,6 +4,92 @@ package enc_tb_pkg;
 
   localparam int LANES = 2;
 
+  // SRAM enables, as the SRAM models report them
+
+  localparam int MEMORY_INPUT = 0;
+  localparam int MEMORY_CODE_TABLE = 1;
+  localparam int MEMORY_OUTPUT = 2;
+  localparam int MEMORY_HISTOGRAM = 3;
+
+  real memory_origin_ns = 0.0;
+  real memory_period_ns = 1.0;
+
+  string memory_name [$];
+  int memory_slice [$];
+  int memory_kind [$];
+  longint memory_first [$];
+  longint memory_last [$];
+
+  // runs of consecutive enabled cycles, in core clock cycles
+  int run_memory [$];
+  longint run_first [$];
+  longint run_last [$];
+
+  function automatic bit name_holds(string name, string part);
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The simulator may shorten a long instance name, so a 256x64 that is
+  // neither an input buffer nor a code table counts as an output buffer. The
+  // registration check in the bench catches a name that it misreads.
+  function automatic int memory_register(string name, bit register_file);
+    int slice;
+    int kind;
+    slice = -1;
+    for (int i = 0; i + 12 <= name.len(); i++)
+      if (name.substr(i, i + 9) == "gen_slice[" && name.substr(i + 11, i + 11) == "]")
+        slice = name.substr(i + 10, i + 10).atoi();
+    if (register_file)
+      kind = MEMORY_HISTOGRAM;
+    else if (name_holds(name, "u_input_buffer"))
+      kind = MEMORY_INPUT;
+    else if (name_holds(name, "u_code_table"))
+      kind = MEMORY_CODE_TABLE;
+    else
+      kind = MEMORY_OUTPUT;
+    memory_name.push_back(name);
+    memory_slice.push_back(slice);
+    memory_kind.push_back(kind);
+    memory_first.push_back(-1);
+    memory_last.push_back(-1);
+    return memory_name.size() - 1;
+  endfunction
+
+  function automatic void close_run(int memory);
+    if (memory_first[memory] >= 0) begin
+      run_memory.push_back(memory);
+      run_first.push_back(memory_first[memory]);
+      run_last.push_back(memory_last[memory]);
+    end
+    memory_first[memory] = -1;
+    memory_last[memory] = -1;
+  endfunction
+
+  function automatic void memory_enabled(int memory);
+    longint stamp;
+    stamp = longint'(($realtime - memory_origin_ns) / memory_period_ns);
+    if (memory_first[memory] >= 0 && stamp == memory_last[memory] + 1) begin
+      memory_last[memory] = stamp;
+    end
+    else if (memory_first[memory] < 0 || stamp != memory_last[memory]) begin
+      close_run(memory);
+      memory_first[memory] = stamp;
+      memory_last[memory] = stamp;
+    end
+  endfunction
+
+  function automatic string memory_kind_name(int kind);
+    case (kind)
+      MEMORY_INPUT: return "input buffer";
+      MEMORY_CODE_TABLE: return "code table";
+      MEMORY_OUTPUT: return "output buffer";
+      default: return "histogram file";
+    endcase
+  endfunction
+
   class frame_decoder;
 
     logic [127:0] words [$];
@@ -321,6 +407,18 @@ module enc_engine_tb;
   localparam int COUNT_SLACK = 16;
   localparam int BUILD_LIMIT = 2000;
   localparam real CYCLES_PER_BLOCK_LIMIT = 512.0;
+  localparam int SLICES = 8;
+
+  // a slice counts a 4 KiB block in 4,096 / LANES cycles and builds its code
+  // in at most 2,048, so fed at full rate it ends a frame every 4,096 cycles
+  localparam int SLICE_PERIOD_LIMIT = 4096 / LANES + 2048;
+
+  // the merger passes one frame at a time, so a frame that holds the encoded
+  // stream longer than the engine's budget per block breaks the full rate alone
+  localparam int DRAIN_LIMIT = 512;
+
+  // cycles from the core reset pin falling until every slice has taken the reset
+  localparam int RESET_REACH = 16;
   localparam longint NEVER = 64'h0fff_ffff_ffff_ffff;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -357,6 +455,8 @@ module enc_engine_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
+    memory_origin_ns = (period_ps - high_ps) / 1000.0;
+    memory_period_ns = period_ps / 1000.0;
     forever begin
       #((period_ps - high_ps) / 1000.0);
       clk = 1'b1;
@@ -466,6 +566,8 @@ module enc_engine_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("%s: %0d frames checked, %0d started during a CTRL write, %0d cycles", test_name, frames_checked, window_blocks, cycle);
+      if (ready_mode == 0 && frames_checked != 0)
+        $display("%s: longest frame drain %0d cycles", test_name, longest_drain);
       if (failures == 0) begin
         $display("BENCH PASS");
         $finish;
@@ -623,6 +725,9 @@ module enc_engine_tb;
   longint sent_last_stamp [MAX_SENT];
   longint sent_frame_stamp [MAX_SENT];
   int sent_coder [MAX_SENT];
+  int sent_slice [MAX_SENT];
+  logic [SLICES:0] sent_possible [MAX_SENT];
+  logic [SLICES:0] dispatch_possible = 1 << SLICES;
   int expected_queue [$];
   int next_sequence = 0;
   int previous_slice = -1;
@@ -665,6 +770,10 @@ module enc_engine_tb;
   bit core_pin = 1'b0;
   longint literal_open_stamp = NEVER;
 
+  // from each core reset until the literal stream opens after it
+  longint reset_settle_first [$];
+  longint reset_settle_last [$];
+
   longint axil_fall_at = NEVER;
   longint axil_rise_at = INITIAL_RESET;
   longint axil_fall_edge = 0;
@@ -686,6 +795,7 @@ module enc_engine_tb;
     rx_words.delete();
     next_sequence = 0;
     previous_slice = -1;
+    dispatch_possible = 1 << SLICES;
     history_old.delete();
     history_new.delete();
     history_address.delete();
@@ -729,6 +839,8 @@ module enc_engine_tb;
     sent_last_stamp[id] = NEVER;
     sent_frame_stamp[id] = NEVER;
     sent_coder[id] = -1;
+    sent_slice[id] = -1;
+    sent_possible[id] = '0;
     base = case_byte_offset[c];
     for (int start = 0; start < case_length[c]; start += 32) begin
       count = case_length[c] - start < 32 ? case_length[c] - start : 32;
@@ -777,6 +889,7 @@ module enc_engine_tb;
       pending_first_beats--;
       sent_first_stamp[beat.block] = stamp;
       sent_sequence[beat.block] = next_sequence;
+      sent_possible[beat.block] = possible_slices(stamp);
       next_sequence = (next_sequence + 1) % 65536;
       expected_queue.push_back(beat.block);
       model_blocks++;
@@ -805,8 +918,11 @@ module enc_engine_tb;
 
     if (stamp >= core_fall + 4 && stamp <= core_rise + 4 && s_lit_tready !== 1'b0)
       fail("s_lit_tready is high while the core reset is applied");
-    if (stamp > core_rise + 4 && literal_open_stamp == NEVER && s_lit_tready === 1'b1)
+    if (stamp > core_rise + 4 && literal_open_stamp == NEVER && s_lit_tready === 1'b1) begin
       literal_open_stamp = stamp;
+      reset_settle_first.push_back(core_fall);
+      reset_settle_last.push_back(stamp);
+    end
 
     if (core_pin && stamp >= core_fall_at) begin
       rst_n <= 1'b0;
@@ -858,6 +974,8 @@ module enc_engine_tb;
   logic [31:0] held_keep;
   logic held_last;
   bit orphan_reported = 1'b0;
+  longint frame_first_beat = 0;
+  longint longest_drain = 0;
 
   function automatic bit next_ready(longint stamp);
     int choice;
@@ -904,6 +1022,25 @@ module enc_engine_tb;
     end
     old_value = window >= 0 ? history_old[window] : value;
     new_value = window >= 0 ? history_new[window] : value;
+  endfunction
+
+  // the slices that a block starting now may go to, by the dispatch rule
+  function automatic logic [SLICES:0] possible_slices(longint stamp);
+    logic [9:0] values [2];
+    logic [SLICES:0] found;
+    int window;
+    int slice;
+    found = '0;
+    ctrl_candidates(stamp, values[0], values[1], window);
+    for (int previous = -1; previous < SLICES; previous++)
+      if (dispatch_possible[previous < 0 ? SLICES : previous])
+        for (int k = 0; k < 2; k++) begin
+          slice = next_slice(previous, values[k][7:0]);
+          if (slice >= 0)
+            found[slice] = 1'b1;
+        end
+    dispatch_possible = found;
+    return found;
   endfunction
 
   function automatic void check_frame(longint stamp);
@@ -977,6 +1114,7 @@ module enc_engine_tb;
 
     previous_slice = int'(rx_words[0][42:40]);
     sent_coder[block] = int'(rx_words[0][33:32]);
+    sent_slice[block] = int'(rx_words[0][42:40]);
     sent_frame_stamp[block] = stamp;
     frame_end_stamps.push_back(stamp);
     model_frames++;
@@ -1012,6 +1150,8 @@ module enc_engine_tb;
 
       if (m_enc_tvalid === 1'b1 && m_enc_tready) begin
         last_progress = stamp;
+        if (rx_words.size() == 0)
+          frame_first_beat = stamp;
         if (m_enc_tkeep === 32'hffffffff) begin
           rx_words.push_back(m_enc_tdata[127:0]);
           rx_words.push_back(m_enc_tdata[255:128]);
@@ -1031,6 +1171,11 @@ module enc_engine_tb;
         if (m_enc_tlast === 1'b1) begin
           check_frame(stamp);
           rx_words.delete();
+          // drain time, where m_enc_tready never drops
+          if (ready_mode == 0 && stamp - frame_first_beat > longest_drain)
+            longest_drain = stamp - frame_first_beat;
+          if (ready_mode == 0 && stamp - frame_first_beat > DRAIN_LIMIT)
+            fail($sformatf("a frame took %0d cycles from its first beat to its last, limit %0d", stamp - frame_first_beat, DRAIN_LIMIT));
         end
         else if (rx_words.size() > 300) begin
           fail("frame longer than 300 words without tlast");
@@ -1411,6 +1556,147 @@ module enc_engine_tb;
                       STALL_LIMIT, expected_queue.size(), beat_queue.size()));
   end
 
+  // SRAM enables: each enabled cycle of a slice's SRAM must fall within the
+  // life of a block that the slice holds, from its first beat to the last beat
+  // of its frame. Output buffers serve coded frames alone and code tables no
+  // single-symbol frame. After a core reset the histogram files may be cleared
+  // until the literal stream opens.
+
+  function automatic bit memory_serves(int kind, int coder);
+    case (kind)
+      MEMORY_CODE_TABLE: return coder != 3;
+      MEMORY_OUTPUT: return coder < 0 || coder == 1 || coder == 2;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void check_memories();
+    longint window_first [$];
+    longint window_last [$];
+    longint merged_first [$];
+    longint merged_last [$];
+    int key_begin [SLICES * 4];
+    int key_end [SLICES * 4];
+    int found [SLICES * 4];
+    int expected [4];
+    bit reported [$];
+    longint first;
+    longint last;
+    longint end_of_block;
+    logic [SLICES:0] slices;
+    int coder;
+    int key;
+    int low;
+    int high;
+    int middle;
+    int memory;
+    int violations;
+    int keys;
+
+    expected = '{4, LANES, 2 * LANES, LANES};
+    keys = SLICES * 4;
+    for (int k = 0; k < keys; k++)
+      found[k] = 0;
+    foreach (memory_name[m]) begin
+      close_run(m);
+      reported.push_back(1'b0);
+      if (memory_slice[m] >= 0 && memory_slice[m] < SLICES)
+        found[memory_slice[m] * 4 + memory_kind[m]]++;
+    end
+    for (int k = 0; k < keys; k++)
+      if (found[k] != expected[k % 4]) begin
+        fail($sformatf("slice %0d has %0d %s models that report to the bench, expected %0d; the bench must be built with tb/enc_sram_models.sv",
+                       k / 4, found[k], memory_kind_name(k % 4), expected[k % 4]));
+        return;
+      end
+
+    // the windows of each slice and kind, sorted and joined
+    for (int k = 0; k < keys; k++) begin
+      window_first.delete();
+      window_last.delete();
+      for (int b = 0; b < sent_count; b++) begin
+        if (sent_first_stamp[b] == NEVER)
+          continue;
+        if (sent_frame_stamp[b] != NEVER) begin
+          slices = '0;
+          slices[sent_slice[b]] = 1'b1;
+          end_of_block = sent_frame_stamp[b];
+          coder = sent_coder[b];
+        end
+        else begin
+          // dropped by a core reset, or still in the engine when the run ended
+          slices = sent_possible[b];
+          end_of_block = cycle;
+          foreach (core_fall_stamps[i])
+            if (core_fall_stamps[i] >= sent_first_stamp[b] && core_fall_stamps[i] + RESET_REACH < end_of_block)
+              end_of_block = core_fall_stamps[i] + RESET_REACH;
+          coder = -1;
+        end
+        if (slices[k / 4] && memory_serves(k % 4, coder)) begin
+          window_first.push_back(sent_first_stamp[b]);
+          window_last.push_back(end_of_block);
+        end
+      end
+      // registers start unknown, so nothing is judged before the first reset has reached the slices
+      window_first.push_back(0);
+      window_last.push_back(RESET_REACH);
+      if (k % 4 == MEMORY_HISTOGRAM) begin
+        foreach (reset_settle_first[i]) begin
+          window_first.push_back(reset_settle_first[i]);
+          window_last.push_back(reset_settle_last[i]);
+        end
+        if (literal_open_stamp == NEVER) begin
+          window_first.push_back(core_fall);
+          window_last.push_back(cycle);
+        end
+      end
+      for (int i = 1; i < window_first.size(); i++)
+        for (int j = i; j > 0 && window_first[j - 1] > window_first[j]; j--) begin
+          first = window_first[j];
+          window_first[j] = window_first[j - 1];
+          window_first[j - 1] = first;
+          last = window_last[j];
+          window_last[j] = window_last[j - 1];
+          window_last[j - 1] = last;
+        end
+      key_begin[k] = merged_first.size();
+      foreach (window_first[i]) begin
+        if (merged_first.size() > key_begin[k] && window_first[i] <= merged_last[merged_last.size() - 1] + 1) begin
+          if (window_last[i] > merged_last[merged_last.size() - 1])
+            merged_last[merged_last.size() - 1] = window_last[i];
+        end
+        else begin
+          merged_first.push_back(window_first[i]);
+          merged_last.push_back(window_last[i]);
+        end
+      end
+      key_end[k] = merged_first.size();
+    end
+
+    violations = 0;
+    foreach (run_memory[r]) begin
+      memory = run_memory[r];
+      key = memory_slice[memory] * 4 + memory_kind[memory];
+      low = key_begin[key];
+      high = key_end[key];
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        if (merged_first[middle] <= run_first[r])
+          low = middle;
+        else
+          high = middle;
+      end
+      if (low < key_end[key] && merged_first[low] <= run_first[r] && merged_last[low] >= run_last[r])
+        continue;
+      violations++;
+      if (!reported[memory])
+        fail($sformatf("%s of slice %0d enabled in cycles %0d to %0d, when the slice holds no block that uses it (%s)",
+                       memory_kind_name(memory_kind[memory]), memory_slice[memory], run_first[r], run_last[r], memory_name[memory]));
+      reported[memory] = 1'b1;
+    end
+    $display("%s: %0d runs of SRAM enables checked, %0d outside the blocks' lives", test_name, run_memory.size(), violations);
+  endfunction
+
   // test steps
 
   function automatic void report_request(string label, int id);
@@ -1582,6 +1868,39 @@ module enc_engine_tb;
     return found;
   endfunction
 
+  // frames of 4 KiB blocks that were offered back to back at full rate
+  function automatic longint check_slice_periods(string what);
+    longint previous [SLICES];
+    longint longest;
+    longint interval;
+    int slice;
+    foreach (previous[k])
+      previous[k] = NEVER;
+    longest = 0;
+    for (int b = 0; b < sent_count; b++) begin
+      if (sent_frame_stamp[b] == NEVER)
+        continue;
+      slice = sent_slice[b];
+      if (case_length[sent_case[b]] != 4096) begin
+        previous[slice] = NEVER;
+        continue;
+      end
+      if (previous[slice] != NEVER) begin
+        interval = sent_frame_stamp[b] - previous[slice];
+        if (interval > longest)
+          longest = interval;
+        if (interval > SLICE_PERIOD_LIMIT)
+          fail($sformatf("%s: slice %0d ended a frame %0d cycles after its previous one, limit %0d", what, slice, interval,
+                         SLICE_PERIOD_LIMIT));
+      end
+      previous[slice] = sent_frame_stamp[b];
+    end
+    if (longest == 0)
+      fail($sformatf("%s: no slice ended two frames of 4 KiB blocks", what));
+    $display("%s: longest interval between two frames of one slice %0d cycles", what, longest);
+    return longest;
+  endfunction
+
   // runs
 
   task automatic run_workload();
@@ -1596,6 +1915,7 @@ module enc_engine_tb;
     wait_drained();
     wait_idle("workload");
     check_counters("workload");
+    $display("FIGURE slice_period_max_cycles %0d", check_slice_periods("workload"));
 
     read_register(ADDRESS_BUILD_MAX, build_max);
     $display("FIGURE build_max_cycles %0d", build_max);
@@ -1635,6 +1955,7 @@ module enc_engine_tb;
     for (int c = 0; c < TWO_SLICE_BLOCKS && c < case_count; c++)
       enqueue_block(c);
     finish_traffic("two_slice");
+    void'(check_slice_periods("two_slice"));
   endtask
 
   // full blocks back to back into one slice: the third waits for a free input slot
@@ -1643,6 +1964,7 @@ module enc_engine_tb;
     for (int c = 0; c < ONE_SLICE_BLOCKS && c < case_count; c++)
       enqueue_block(c);
     finish_traffic("one_slice");
+    void'(check_slice_periods("one_slice"));
   endtask
 
   task automatic run_mixed();
@@ -2169,8 +2491,9 @@ module enc_engine_tb;
         load_set("mixed");
       end
       "merge": begin
-        cycle_limit = 12000;
+        cycle_limit = 30000;
         load_set("merge");
+        load_set("reader");
       end
       "backpressure", "mask_mode", "reset_core", "reset_axil", "registers": begin
         cycle_limit = 150000;
@@ -2199,6 +2522,7 @@ module enc_engine_tb;
       "registers": run_registers();
       default: ;
     endcase
+    check_memories();
     finish_run();
   end
 
