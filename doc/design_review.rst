@@ -147,3 +147,39 @@ is kept in :doc:`verification`.
      - ``make stream-nets``: every switching stream net at most 288 ps at
        SS on the sign-off's extraction, with its length by layer. Four nets
        still miss it (``signoff/pending``).
+   * - R3-3
+     - moderate
+     - Mutants survived where the bench watched neither the SRAM enables
+       nor cycle counts: engine 4, 5, 12, 15, 93, 94, 98, 101 and 107, slice
+       9, 18, 27, 29 and 96.
+     - The bench checks the specification's SRAM enable rules through its
+       own SRAM models and bounds each slice's frame interval and drain; a
+       ``reader`` case set goes through every slice. Survivors that change
+       nothing observable are written down as equivalent in
+       :doc:`verification`.
+     - Mutants in ``make signoff``: engine 28 of 30 and control 16 of 20,
+       slice 27 of 30 and control 19 of 20.
+   * - R3-4
+     - minor
+     - CI took 25 to 33 minutes on this host, 21 minutes on the CI machine.
+     - The steps other than the engine's mutants run beside them in a second
+       lane (``scripts/ci.sh``).
+     - Clean-clone CI runs with an empty HOME: 913 and 988 s, every step and
+       verdict as before.
+   * - R3-5
+     - minor
+     - The size was known only as a total: 41,990 cells per slice against
+       27,000 planned.
+     - Cells, flops and area by unit in :doc:`plan`, with the corrected
+       planned size and the units that take the cells beyond the estimate.
+     - ``make unit-size`` rewrites the tables from the synthesized
+       netlists.
+   * - R3-6
+     - minor
+     - The run records gave each level's worst slack, not the paths behind
+       it.
+     - ``scripts/worst_paths.sh`` lists the five worst setup and hold paths
+       of each level, mode and corner with depth, cell and wire delay and
+       skew.
+     - The ``worst-paths`` step of ``make signoff``, held to the sign-off's
+       worst slack within 1 ps.

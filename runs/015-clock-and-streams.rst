@@ -100,12 +100,14 @@ Trial (sign-off extraction)            Cell pins     Over 320 ps   Ports over
 run 014                                314.1 ps      0             (not read)
 cells above pins, no rule              366.9 ps      1             3
 and 0.2 um beside the straps           368.9 ps      3             19
-one M7 track in three open             routing did not close (845 violations)
+one M7 track in three open (a)         not read      not read      not read
 pins three to a gap, strap gap         370.8 ps      10            12
 and every wire fenced                  368.7 ps      1             16
 and only M7 open, no M7 reserve        under 320     0             15
 inputs fenced, BUFx12f outputs         304.8 ps      0             4
 =====================================  ============  ============  =============
+
+(a) The router left 845 violations and extraction refused the layout.
 
 The sign-off's slew check judges cell pins; the fenced outputs' long detours
 ended at ports, which only ``stream-nets`` judges.
