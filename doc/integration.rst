@@ -4,7 +4,7 @@ Integration notes
 ``enc_engine`` is hardened as one block with eight hardened ``enc_slice``
 blocks inside. This page gives what chip integration needs beyond
 :doc:`interface`: the outline, the pins, the clocks and resets, the supplies,
-scan and the views that the Makefile builds.
+power and IR drop, scan, and the views that ``make handoff`` writes.
 
 Outline
 -------
@@ -23,46 +23,212 @@ engine   635.256 x 431.730     274,259.1           two rows of four slices, 5.18
 =======  ====================  ==================  ==========================================
 
 The slice is 150 um wide rather than the 115 um first planned, because its
-netlist is 41,600 cells. Its height is set by the four-SRAM columns on its
-west and east edges.
+netlist is 41,990 cells (see :doc:`plan`). Its height is set by the four-SRAM
+columns on its west and east edges.
 
 Pins
 ----
 
-Both 256-bit streams lie on the south edge of the engine, from west to east:
-``s_lit_tdata[0]`` to ``s_lit_tdata[255]``, ``s_lit_tkeep[0:31]``,
-``s_lit_tlast``, ``s_lit_tvalid``, ``s_lit_tready``, then the same order for
-``m_enc_``. The AXI4-Lite port, clocks, resets, ``scan_en``, ``test_mode`` and
-``scan_in`` enter on the west edge. Each ``scan_out`` pin lies on the west or
-east edge nearer the end of its chain. The pin script is
-``flow/scripts/engine_pins.tcl``. Slice ports lie on the slice's south edge,
-which faces the spine, with the clock pin at the middle of that edge.
+Both 256-bit streams lie on the south edge of the engine, on M5, from west to
+east: ``s_lit_tdata[0]`` to ``s_lit_tdata[255]``, ``s_lit_tkeep[0]`` to
+``s_lit_tkeep[31]``, ``s_lit_tlast``, ``s_lit_tvalid``, ``s_lit_tready``, then
+the same order for ``m_enc_``. Each stream net crosses the south row of slices
+as one M7 wire between two supply straps, so the pins stand three to each gap
+between the engine's M7 straps (3.6 um apart), spread evenly and 0.2 um clear
+of them: 582 pins from x = 144.252 um to x = 492.2 um. No other pin lies on
+the south edge. A neighbour that abuts the south edge must take the streams
+at these positions.
+
+The AXI4-Lite port, the clocks, the resets, ``scan_en``, ``test_mode`` and
+``scan_in`` enter on the west edge on M4. Each ``scan_out`` pin lies on the
+west or east edge nearer the end of its chain. The north edge has no pin.
+Every slice port lies on the slice's south edge on M5, which faces the spine,
+with ``clk`` at the middle of that edge.
+
+The pin order of each level is kept in ``doc/pins/slice.csv`` and
+``doc/pins/engine.csv``, one row per port bit with its edge, its order along
+the edge, direction, layer and the centre of the pin in um. The south and
+north edges are counted from the west end, the west and east edges from the
+south end. Both tables are written by ``scripts/pin_order.py`` from the final
+DEF, which fails when the engine's south edge does not hold exactly the order
+above, when an AXI4-Lite pin lies off the west edge or a slice pin off the
+south edge. Each whole sign-off run compares the committed tables with the
+ones written from the layout that it judges.
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``axil_clk`` must come from one source with aligned rising edges,
 ``axil_clk`` at half the rate. They are timed as synchronous clocks, and no
-path between them has an exception. Both resets are asynchronous inputs,
-synchronized inside and applied and released on clock edges (see
-:doc:`interface`). In shift mode one 10 ns clock drives both clock pins.
+path between them has an exception, so the two pins must arrive with the same
+insertion delay from that source. Inside the engine the two trees reach the
+engine's registers within 20 ps of each other at SS, TT and FF (``make
+clock-balance``). Both resets are asynchronous inputs, synchronized inside
+and applied and released on clock edges (see :doc:`interface`). In shift mode
+one 10 ns clock drives both clock pins.
 
 Supplies
 --------
 
 The engine has one supply, VDD and VSS. Its grid ends in an M8 and M9 mesh
-under a 50 um bump array with VDD and VSS bumps in alternate columns. The IR
-budget at full load is 1.8% for the engine and 0.6% inside each slice.
+under a 50 um bump array with VDD and VSS bumps in alternate columns, 54 VDD
+and 63 VSS bumps, each a source of the IR analysis at the middle M9 strap of
+its column (``scripts/bump_sources.py``). The IR budget at full load is 1.8%
+for the engine and 0.6% inside each slice.
+
+Power
+-----
+
+Power is given at TT for the three workloads of the testbench: full load
+(``workload``, all eight slices coding forced rANS on random bytes), two
+slices busy (``two_slice``) and idle (``idle``, the engine configured and the
+clocks running). ``make power-ratios`` simulates the routed netlists of both
+levels without cell delays and records the activity of a 6,400-cycle window
+of each run, and ``make power-table`` writes the table below into
+``doc/power_table.rst`` from those runs, with the extracted wires of both
+levels. The slice rows are the mean of the eight slices in the engine's runs.
+
+.. include:: power_table.rst
+
+SRAM power is an estimate on two bases. The specification charges 1.5 mW to
+a 256x64 SRAM and 0.8 mW to a 64x64 register file at one access a cycle,
+scaled by enable activity. A 256x64 SRAM counts the cycles in which
+``ce_in`` is asserted, and a register file counts its reads and writes
+apart, so a file that does both on every cycle draws 1.6 mW. The kit's
+Liberty views charge 1.345 pJ on every edge of an SRAM clock pin, enabled or
+not. That gives about 3.0 mW for a 256x64 SRAM and 5.8 mW for a register
+file while their clock runs, and 1.55 mW of SRAM leakage in each idle slice.
+The sign-off command uses the Liberty figures.
+
+At full load every SRAM clock pin of a busy slice toggles on every cycle.
+The code tables are the busiest 256x64 SRAMs (0.72 to 0.81 accesses a cycle)
+and the histogram files make 1.38 to 1.60 accesses a cycle. No SRAM enable
+is asserted in the idle run. The standard-cell power of the engine is 3.01%
+of full load when idle and 27.08% with two slices busy (limits 15% and 38%).
+
+The slice's sign-off run measures ``gen_slice[0]`` over the whole
+``workload`` run, start-up included, and gives 45.71 mW. Of that, 37.92 mW is
+SRAM power in Liberty and 7.79 mW is standard cells. At the engine the
+sign-off command counts every slice at 45.71 mW and gives 373.5 mW in all
+(run 016).
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply at 1.25 times full-load power, that is 2.4% at
+full load. The engine takes 1.8% and each slice 0.6%. The sign-off command
+solves the static drop of each rail at full-load power with ideal supplies,
+at the slice's M6 pins or at the engine's bumps. Each SRAM draws its Liberty
+power and, at the engine, each slice draws the power of its own sign-off run
+at its supply pins.
+
+=======  ====  ========================  =============================  =====
+Level    Net   Liberty basis             Specification's basis (est.)   Limit
+=======  ====  ========================  =============================  =====
+slice    VDD   0.439% (3.07 mV)          0.439% (3.07 mV)               0.6%
+slice    VSS   0.483% (3.38 mV)          0.483% (3.38 mV)               0.6%
+engine   VDD   1.625% (11.38 mV)         0.816% (5.71 mV)               1.8%
+engine   VSS   1.667% (11.67 mV)         0.823% (5.76 mV)               1.8%
+=======  ====  ========================  =============================  =====
+
+The Liberty basis is the sign-off's own figure, from the whole sign-off runs
+of run 016. The specification's basis comes from ``power,ir`` runs of the
+sign-off command on copies of the configurations (below), at the engine on a
+layout of run 015 with the same grid, slices and power (its Liberty-basis
+drop was 1.625% and 1.667% there too). The two levels add up
+to 2.15% on VSS at full load, within the 2.4%.
+
+``[power] macro_mw`` adds its figure to the power that Liberty gives each
+instance of the macro, and does not replace it. With 1.5 mW for
+``fakeram_256x64`` and 0.8 mW for ``fakeregfile_64x64`` in a copy of
+``signoff/slice.toml``, the slice's power rose from 45.71 mW to 62.31 mW
+(45.71 + 10 x 1.5 + 2 x 0.8), and the solver's input for
+``u_input_buffer.gen_bank[0]`` rose from 2.733 to 4.233 mW. For a block whose
+Liberty carries no power, as the slice's views at the engine, the figure is
+the whole power, and it stands in place of the block's own sign-off run.
+
+The specification's basis was therefore computed in two runs of the same
+kind on copies of the configurations. At the slice, copies of the two SRAM
+Liberty views without internal and leakage power were named as the macros'
+``lib``, and ``macro_mw`` gave each type the largest power on the
+specification's basis that any instance reaches at full load (1.212 mW for a
+256x64 SRAM and 1.278 mW for a register file, from the table above). That
+slice draws 22.53 mW. At the engine, ``macro_mw.enc_slice`` was set to that
+22.53 mW.
+
+The worst drop of the slice does not move with the SRAM power. In the three
+slice runs (45.71, 62.31 and 22.53 mW), the solved voltage of every
+standard-cell node is the same to the microvolt, so no resistance of the
+slice's grid carries the current of both SRAMs and cells on its way to the
+M6 pins. Only the SRAM nodes move, for example the register files' ``VDD``
+node from 1.65 mV to 0.40 mV.
+
+At full load every SRAM instance draws more in Liberty than on the
+specification's basis: at least 2.985 mW against at most 1.212 mW for a
+256x64 SRAM, and at least 5.842 mW against at most 1.278 mW for a register
+file (``make power-table``, which fails otherwise). In the slice's sign-off
+run they draw 2.72 to 2.73 mW and 5.32 mW. Every load current is then no
+larger on the specification's basis, and the static drop of a resistive grid
+with fixed sources cannot rise when a load current falls, so the Liberty
+figures that are signed off bound the drop on the specification's basis.
+
+IR maps
+-------
+
+``make ir-maps`` draws the static drop at full load of each rail and level
+from the node voltages of the last whole sign-off run
+(``build/signoff/LEVEL/ir/NET.voltage.csv``). Each pixel is the worst node in
+its bin, and white bins hold no instance. The solver gives a macro one node,
+so every SRAM of the slice and every slice of the engine is marked as a
+square at that node. The colour scale runs from 0 to the level's limit, in
+millivolts and in percent of the 0.7 V supply. The engine's maps mark the
+bumps of the rail.
+
+.. figure:: pictures/ir_slice_VDD.png
+
+   Slice, ``VDD``: worst 3.07 mV (0.439%) at ``clkbuf_leaf_18_clk``,
+   (100.55, 183.87) um on M1, in the top row beside the north SRAMs.
+
+.. figure:: pictures/ir_slice_VSS.png
+
+   Slice, ``VSS``: worst 3.38 mV (0.483%) at
+   ``u_back.gen_lane[0].u_code_table.read_data[58]``, (76.06, 143.64) um on
+   M1, below the code tables.
+
+.. figure:: pictures/ir_engine_VDD.png
+
+   Engine, ``VDD``: worst 11.38 mV (1.625%) at the supply node of
+   ``gen_slice[5]``, (238.90, 100.27) um, which the solver reports on M1.
+
+.. figure:: pictures/ir_engine_VSS.png
+
+   Engine, ``VSS``: worst 11.67 mV (1.667%) at the supply node of
+   ``gen_slice[4]``, (81.65, 100.66) um, which the solver reports on M1.
+
+The drop inside the spine stays below 8 mV. The slices draw nearly all of
+the engine's current, so their nodes carry the worst drop, and a slice's
+node drops more the farther it lies from the nearest bump column of the rail
+(on ``VDD``, 7.5 mV at 5.6 um and 11.4 mV at 37.2 um).
 
 Scan
 ----
 
-Each slice has 30 chains and the engine 13 of its own, 253 chains in all,
-each of 360 to 400 flops. Chain ``i`` of slice ``s`` is ``scan_in[30s + i]``
-to ``scan_out[30s + i]``, and the engine's own chains follow at 240 to 252.
-``scan_en`` opens every clock gate. The chains are stitched by location after
-global placement (``flow/scripts/scan_stitch.tcl``). The reset synchronizers'
-flops are on no chain.
+Each slice has 30 chains and the engine 13 of its own, 253 chains in all, of
+382 to 390 flops. Chain ``i`` of slice ``s`` runs from ``scan_in[30s + i]`` to
+``scan_out[30s + i]``, and the engine's own chains follow at 240 to 252. The
+reset synchronizers' flops are on no chain. ``scan_chains.csv`` in each
+level's hand-off gives every chain's ports, length and polarity, traced in the
+final DEF by the same script that ``scripts/scan_shift.sh`` checks against.
+ASAP7's scan flop has only an inverted output, so a chain inverts where it
+passes an odd number of them.
+
+A tester shifts with ``test_mode`` and ``scan_en`` high and both resets high,
+driving ``clk`` and ``axil_clk`` with one clock of 10 ns, the period at which
+the shift mode is signed off. ``scan_en`` opens every clock gate, and ``test_mode``
+makes the reset pins drive the resets directly, bypassing the synchronizers.
+A chain's first bit appears at its ``scan_out`` after as many clock cycles as
+the chain has flops. Capture is a pulse with ``scan_en`` low, whose paths are
+the functional ones, timed in the functional mode.
 
 Views
 -----
@@ -78,13 +244,133 @@ Target                          Result
                                 its LEF and per-corner timing views are written
 ``make layout-slice-final``     slice routed, filled and streamed to GDS
 ``make layout-engine-final``    engine routed and streamed to GDS with the slices
-``make handoff``                GDS, LEF, Liberty (slow, typical, fast), netlist,
-                                SPEF and SDC of each level in ``build/handoff``
+``make pins-doc``               the pin tables in ``doc/pins`` from the final DEFs
+``make handoff``                the hand-off views of both levels in
+                                ``build/handoff``, after both sign-off runs
 ``make signoff``                both levels to GDS, the sign-off command on each,
-                                and the project's own checks
+                                the project's own checks and the hand-off
 ==============================  ===================================================
 
-The views of each level are written one corner per session from the routed
-database, from its constraints without the driving cells, so that the input
-arcs do not count an outside buffer. Both levels are signed off (run 014 in
-``runs/``), and ``signoff/pending`` is empty.
+``make handoff`` writes the following files for each level (``LEVEL`` is
+``slice`` or ``engine``).
+
+======================================  =================================================================
+File                                    Content
+======================================  =================================================================
+``LEVEL/enc_LEVEL.gds``                 final GDS, at the engine with the eight slices merged
+``LEVEL/enc_LEVEL.lef``                 abstract
+``LEVEL/enc_LEVEL_CORNER.lib``          timing model at ``slow``, ``typical`` and ``fast``
+``LEVEL/enc_LEVEL.v``                   final netlist
+``LEVEL/enc_LEVEL_CORNER.spef``         parasitics as the sign-off extracted them at SS, TT and FF
+``LEVEL/enc_LEVEL_MODE_CORNER.sdc``     constraints of ``func`` and ``shift`` at SS, TT and FF, as the
+                                        sign-off timed them
+``LEVEL/enc_LEVEL_pins.csv``            pin order, as in ``doc/pins``
+``power/``                              power table and full-load IR maps
+``manifest.csv``                        size, SHA-256, run and commit of every file
+======================================  =================================================================
+
+The abstract and timing models are written one corner per session from the
+routed database, from its constraints without the driving cells, so that the
+input arcs do not count an outside buffer. Before the manifest is written,
+the views are checked together: the engine netlist is linked in OpenROAD
+against the ASAP7 cell views and the slice's LEF and slow Liberty, with no
+instance left without a master or a timing model, exactly eight ``enc_slice``
+blocks, the same pins in the slice's LEF and Liberty, and no slice pin in the
+netlist that the LEF lacks. The engine GDS must hold eight instances of
+``enc_slice``, each the full layout of ``slice/enc_slice.gds`` and not an
+abstract.
+
+Constraints for integration
+---------------------------
+
+The constraints in ``constraints/`` are written for the sign-off command. They
+source its helper for the port budgets and branch on ``SIGNOFF_MODE``, which
+no outside timer has. The hand-off SDC of each level, mode and corner holds
+the same constraints as plain SDC lines, in the order and with the comments of
+the project's file, and only the branch that the sign-off takes. Bus ports are
+written as ``NAME[*]``. Times are in ps and capacitances in fF, as in the
+ASAP7 libraries, and the file states them with ``set_units``. It ends with
+propagated clocks and on-chip variation, which the sign-off sets beside the
+constraints. The timer must also time recovery, removal and clock gating
+checks, as the sign-off does.
+
+Port budgets count from the mean clock arrival at the level's registers. The
+sign-off takes, at each corner, the register nearest that mean, so each corner
+counts from a register of its own. A timer keeps one reference pin for each
+port and clock edge, so every corner has a file of its own
+(``enc_LEVEL_MODE_SS.sdc``, ``_TT.sdc`` and ``_FF.sdc``), which is read with the
+Liberty files and parasitics of that corner (``slow``, ``typical`` and
+``fast``). The three files of a mode differ only in the reference pins, which
+are those that the sign-off took at that corner. A comment at the top of each
+file names its corner, and one above the budgets names the register and its
+clock latency. Read alone in OpenSTA with the final netlist and the sign-off's
+Liberty files and parasitics of its corner, each SDC gives the sign-off's
+worst setup and hold slack as follows (``scripts/handoff_sdc_check.sh`` in
+``make handoff``, run 016, against that run's whole sign-off at each level).
+
+======  =====  ======  =====  ===========  ========  =============
+Level   Mode   Corner  Check  Sign-off ps  SDC ps    Difference ps
+======  =====  ======  =====  ===========  ========  =============
+slice   func   SS      setup       23.071    23.071          0.000
+slice   func   SS      hold        25.518    25.518          0.000
+slice   func   TT      setup      149.573   149.573          0.000
+slice   func   TT      hold        15.542    15.542          0.000
+slice   func   FF      setup      197.901   197.901          0.000
+slice   func   FF      hold         7.658     7.658          0.000
+slice   shift  SS      setup     5567.089  5567.089          0.000
+slice   shift  SS      hold        25.518    25.518          0.000
+slice   shift  TT      setup     5678.074  5678.074          0.000
+slice   shift  TT      hold        15.542    15.542          0.000
+slice   shift  FF      setup     5726.402  5726.402          0.000
+slice   shift  FF      hold         7.658     7.658          0.000
+engine  func   SS      setup       38.459    38.459          0.000
+engine  func   SS      hold        31.259    31.259          0.000
+engine  func   TT      setup      157.193   157.193          0.000
+engine  func   TT      hold        31.144    31.144          0.000
+engine  func   FF      setup      222.983   222.983          0.000
+engine  func   FF      hold        23.266    23.266          0.000
+engine  shift  SS      setup     5028.033  5028.033          0.000
+engine  shift  SS      hold        30.603    30.603          0.000
+engine  shift  TT      setup     5325.604  5325.604          0.000
+engine  shift  TT      hold        30.885    30.885          0.000
+engine  shift  FF      setup     5487.450  5487.450          0.000
+engine  shift  FF      hold        23.266    23.266          0.000
+======  =====  ======  =====  ===========  ========  =============
+
+Every difference is below 0.001 ps.
+The check compares SS and FF always, and TT wherever the sign-off's report
+gives it. Read at the other corner, on a layout of run 015, the engine's SS
+and FF shift files missed the sign-off's figures by up to 2.83 ps.
+
+The three SPEF files of a level are equal, because ASAP7 has one set of
+extraction rules.
+
+Manifest
+--------
+
+``manifest.csv`` lists every file of the hand-off with its size in bytes, its
+SHA-256 and the run that made it: the final layout of its level, the sign-off
+run of its level, or the power files. Its header gives the commit, with the
+count of tracked files that differed from it in the working tree, the date of
+each final database and sign-off run, the sign-off's verdict, the run name
+where one is given (``make handoff HANDOFF_RUN=NNN``), and whether both checks
+of the views passed. ``make handoff`` writes no manifest and fails when a view,
+the power table or an IR map is missing.
+
+Known weaknesses
+----------------
+
+* The SRAM macros have typical timing views only. Their timing at SS and FF
+  is the typical view scaled by the sign-off's derate, so every slack that
+  ends at an SRAM pin is an estimate, as are all SRAM power and the IR drop
+  that rests on it.
+* Four stream nets stay over 288 ps of slew at SS (at most 351.2 ps at the
+  port of ``m_enc_tdata[184]``), against the cells' limit of 320 ps, which
+  every cell pin meets; see ``runs/015-clock-and-streams.rst``.
+* Mutants that the bench does not catch are written down in
+  :doc:`verification`: engine 4, 5, 94 and 101 and slice 9, 18 and 96 as
+  equivalent, and engine 93 and 107 and slice 27 as timing changes within
+  every bound of the specification.
+* DRC runs on windows drawn from the die (564 of 2,816 at the engine), and
+  LVS traces metal and vias to the cells' pins, since the kit has no device
+  deck.

@@ -27,3 +27,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,7bc0269,engine,final,,,,,,,AXI4-Lite outputs repaired with 60 ps extra hold: too little (functional reference 72.3 ps before the shift one at FF); flat timing shift fast still -2.46 ps; trial with 100 ps: flat timing 4 of 4 on the router's parasitics
 014,0277848,slice,final,23.1,0,7.7,0,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS; 45.71 mW; IR 0.439% VDD 0.483% VSS
 014,0277848,engine,final,41.3,0,20.1,0,0,3533.8,make signoff from a clean checkout; SIGNOFF PASS; drc 564 windows no class beyond stock; lvs pass; 1 gcell edge over adjusted capacity with free tracks; IR 1.621% VDD 1.666% VSS; 373.3 mW; mutants 26 of 30; own flat timing 4 of 4 (hold +9.80 ps worst)
+015,ccba8f0,engine,final,38.5,0,23.3,3,0,3585.0,axil_clk chain of trunk and light stages: balance -12.2/-12.9/-12.8 ps at SS/TT/FF (was -6.9/-21.6/-30.4 on the flow's extraction); stream rule dropped (never drawn); port cells above pins; pins three to a gap; input fences; worst cell-pin slew 304.8 ps; 4 stream nets over 288 ps
+016,b0b4098,slice,final,23.1,0,7.7,2,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS 29; die-area goal pass; mutants 27 of 30 control 19 of 20; 45.71 mW; IR 0.439% VDD 0.483% VSS
+016,b0b4098,engine,final,38.5,0,23.3,3,0,3585.0,make signoff from a clean checkout; SIGNOFF PASS 30; drc 564 windows no class beyond stock; lvs pass; IR 1.626% VDD 1.667% VSS; 373.5 mW (136.3 mW with SRAMs on the specification's basis); mutants 28 of 30 control 16 of 20; own checks 17 passed 1 failed (stream-nets)

@@ -1,21 +1,23 @@
 name,figure,value
 engine,bench_build_max_cycles,1164
 engine,bench_cycles_per_block,397.22
-engine,cell_area_um2,3533.78
+engine,bench_slice_period_max_cycles,3214
+engine,cell_area_um2,3584.97
 engine,core_area_um2,28546.3
 engine,die_area_um2,274259
 engine,excepted_endpoints,267
 engine,exceptions,6
-engine,hold_slack_ns,0.020082
+engine,hold_slack_ns,0.023266
 engine,max_delays_ns,0.943
 engine,period_ns,0.943
-engine,power_mw,373.317
-engine,setup_slack_ns,0.041299
+engine,power_mw,373.477
+engine,setup_slack_ns,0.038459
 engine,synth_cells,12344
 engine,timed_endpoints,25116
-engine,wire_length_um,620945
+engine,wire_length_um,630401
 slice,bench_build_max_cycles,1164
 slice,bench_cycles_per_block,397.22
+slice,bench_slice_period_max_cycles,3214
 slice,cell_area_um2,8112.88
 slice,core_area_um2,27846.2
 slice,die_area_um2,28575.9
