@@ -46,7 +46,7 @@ SRAMs' typical-only timing views or on an SRAM power estimate.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (est. at SRAM pins) | run 016 |
-| Core clock, engine | 943 ps | setup +38.5 ps, hold +23.3 ps, every mode and corner | run 016 |
+| Core clock, engine | 943 ps | setup +38.5 ps, hold +23.3 ps, every mode and corner (the slices' views carry the SRAM estimates) | run 016 |
 | Flat timing across the hierarchy | no negative slack | func: setup +22.63 ps, hold +9.80 ps; shift: setup +4,934.94 ps, hold +9.80 ps (SS and FF; the hold inside a slice) | `scripts/flat_timing.sh`, run 016 |
 | `core_clk` and `axil_clk` balance | within 20 ps at the engine's registers | -12.2, -12.9, -12.8 ps at SS, TT, FF | `make clock-balance`, run 016 |
 | Stream slew | 320 ps at cell pins; 288 ps own target | 304.8 ps at cell pins; 578 of 582 nets within 288 ps (worst 351.2 ps at `m_enc_tdata[184]`) | run 016, `make stream-nets` |
