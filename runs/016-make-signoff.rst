@@ -1,5 +1,5 @@
 Fourth make signoff from a clean checkout: closure with margin
-=============================================================
+==============================================================
 
 ``make signoff THREADS=14`` was run in a fresh clone of commit ``b0b4098``
 with an empty build folder, from 21:36 to 22:58 UTC (1 h 22 min). It
