@@ -119,6 +119,15 @@ Four stream nets stay over 288 ps at SS in the final layout:
 ``m_enc_tdata[184]`` and ``[119]`` (351.2 and 343.6 ps at the port, straight
 M7 crossings with neighbours on adjacent tracks) and ``s_lit_tdata[89]`` and
 ``[105]`` (304.9 and 294.1 ps, with 36 and 17 um of M6 at the crossing's
-ends). ``stream-nets`` is listed in ``signoff/pending`` with them. Wider
-lanes (two pins to a gap, a bus of about 524 um) and narrower straps over the
-crossing were not tried.
+ends). ``stream-nets`` is listed in ``signoff/pending`` with them.
+
+After run 016, one more trial was made on commit ``9030f29`` with two changes:
+``STREAM_PINS_PER_GAP = 2`` in ``flow/engine/config.mk``, and fences between
+the output wires too (the pin pattern in ``engine_channels.tcl`` taking
+``m_enc_`` as well as ``s_lit_``). The wider lanes left global routing room
+for every fenced wire. On the sign-off's extraction all 582 stream nets came
+within 288 ps (worst 241.1 ps, ``s_lit_tdata[200]``), the worst cell-pin slew
+was 263.1 ps, ``--only slack,electrical`` gave setup +48.2 ps and hold
++22.6 ps, and ``make clock-balance`` -11.6, -9.2 and -6.8 ps. The streams then
+span 57.7 to 580.5 um of the 635 um south edge, in the same order. The trial
+had no whole sign-off run, and the flow still holds three pins to a gap.
