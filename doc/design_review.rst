@@ -140,13 +140,14 @@ is kept in :doc:`verification`.
        where 206 nets gave it up. A wire beside an M7 strap or between two
        stream wires on adjacent tracks took up to 45 fF of coupling.
      - No rule. Each stream port's cell stands straight above its pin in the
-       spine's lowest rows (outputs on BUFx12f). The pins stand three to a
-       gap between M7 straps, wires keep 0.2 um from the straps, input wires
-       are fenced apart over the slice row, and only M7 is open for the
-       crossing.
+       spine's lowest rows (outputs on BUFx12f). The pins stand two to a
+       gap between M7 straps, wires keep 0.2 um from the straps, neighbouring
+       stream wires are fenced apart over the slice row, and only M7 is open
+       for the crossing. With three pins to a gap and only the input wires
+       fenced, four nets stayed over 288 ps (351.2 ps at
+       ``m_enc_tdata[184]``, run 016).
      - ``make stream-nets``: every switching stream net at most 288 ps at
-       SS on the sign-off's extraction, with its length by layer. Four nets
-       still miss it (``signoff/pending``).
+       SS on the sign-off's extraction, with its length by layer.
    * - R3-3
      - moderate
      - Mutants survived where the bench watched neither the SRAM enables

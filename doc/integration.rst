@@ -33,9 +33,9 @@ Both 256-bit streams lie on the south edge of the engine, on M5, from west to
 east: ``s_lit_tdata[0]`` to ``s_lit_tdata[255]``, ``s_lit_tkeep[0]`` to
 ``s_lit_tkeep[31]``, ``s_lit_tlast``, ``s_lit_tvalid``, ``s_lit_tready``, then
 the same order for ``m_enc_``. Each stream net crosses the south row of slices
-as one M7 wire between two supply straps, so the pins stand three to each gap
+as one M7 wire between two supply straps, so the pins stand two to each gap
 between the engine's M7 straps (3.6 um apart), spread evenly and 0.2 um clear
-of them: 582 pins from x = 144.252 um to x = 492.2 um. No other pin lies on
+of them: 582 pins from x = 57.948 um to x = 580.332 um. No other pin lies on
 the south edge. A neighbour that abuts the south edge must take the streams
 at these positions.
 
@@ -364,9 +364,6 @@ Known weaknesses
   is the typical view scaled by the sign-off's derate, so every slack that
   ends at an SRAM pin is an estimate, as are all SRAM power and the IR drop
   that rests on it.
-* Four stream nets stay over 288 ps of slew at SS (at most 351.2 ps at the
-  port of ``m_enc_tdata[184]``), against the cells' limit of 320 ps, which
-  every cell pin meets; see ``runs/015-clock-and-streams.rst``.
 * Mutants that the bench does not catch are written down in
   :doc:`verification`: engine 4, 5, 94 and 101 and slice 9, 18 and 96 as
   equivalent, and engine 93 and 107 and slice 27 as timing changes within

@@ -43,7 +43,7 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/engine_grid.tcl
 # pins: streams on the south edge, the rest on the west edge, scan outputs west or east
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export STREAM_PINS_PER_GAP = 3
+export STREAM_PINS_PER_GAP = 2
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs

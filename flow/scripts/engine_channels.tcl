@@ -75,14 +75,15 @@ if {$kept == 0} {
 
 
 # The router still laid the few wires of a gap on adjacent tracks, and an input wire between
-# two neighbours took 45 fF behind the outside BUFx4 (368 ps). A fence of one track's width
-# between neighbouring input pins of a gap, over the slice row, keeps each in a lane of its
-# own. Output wires are left to their stronger drivers: fenced, global routing sent some round.
+# two neighbours took 45 fF behind the outside BUFx4 (368 ps). Output wires fared the same
+# behind their BUFx12f (351 ps on m_enc_tdata[184] with three pins to a gap). A fence of one
+# track's width between neighbouring stream pins of a gap, over the slice row, keeps each
+# wire in a lane of its own.
 set fence [$m7 getWidth]
 set row_bottom [lindex [lsort -integer [dict keys $rows]] 0]
 set pins {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^s_lit_} [$bterm getName]]} {
+  if {[regexp {^(s_lit_|m_enc_)} [$bterm getName]]} {
     set box [$bterm getBBox]
     lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
   }

@@ -17,8 +17,10 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 (slice 29 checks, engine 30, with DRC over 564 windows of the engine, LVS and
 the frozen outlines as goals among them), and every own check passed but
 one: four of the 582 stream nets exceed the project's own slew target of
-288 ps at SS (at most 351.2 ps at a port), which `signoff/pending` lists; the
-cells' limit of 320 ps holds at every cell pin. Since run 014 the `axil_clk`
+288 ps at SS (at most 351.2 ps at a port), which run 016 listed in
+`signoff/pending`; the cells' limit of 320 ps holds at every cell pin. The
+flow now stands the stream pins two to a strap gap with every wire fenced,
+which kept all 582 nets within 288 ps in a trial (`runs/015-clock-and-streams.rst`). Since run 014 the `axil_clk`
 tree tracks the core tree at every corner, the stream ports cross the slice
 row straight, the bench checks the SRAM enable rules and cycle bounds, and
 `make handoff` writes per-corner SDC, pin order, power, IR maps and a
