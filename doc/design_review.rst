@@ -147,7 +147,8 @@ is kept in :doc:`verification`.
        fenced, four nets stayed over 288 ps (351.2 ps at
        ``m_enc_tdata[184]``, run 016).
      - ``make stream-nets``: every switching stream net at most 288 ps at
-       SS on the sign-off's extraction, with its length by layer.
+       SS on the sign-off's extraction, with its length by layer (run 017:
+       582 of 582, worst 241.1 ps; worst cell pin 263.1 ps).
    * - R3-3
      - moderate
      - Mutants survived where the bench watched neither the SRAM enables

@@ -5,6 +5,10 @@ Integration notes
 blocks inside. This page gives what chip integration needs beyond
 :doc:`interface`: the outline, the pins, the clocks and resets, the supplies,
 power and IR drop, scan, and the views that ``make handoff`` writes.
+Its figures are those of release 1.0, commit ``5e47f96``: ``make signoff``
+from a clean checkout and ``signoff run --release`` at both levels, all
+passing (run 017, ``runs/017-make-signoff.rst``), unless a figure names
+another run.
 
 Outline
 -------
@@ -103,14 +107,15 @@ The sign-off command uses the Liberty figures.
 At full load every SRAM clock pin of a busy slice toggles on every cycle.
 The code tables are the busiest 256x64 SRAMs (0.72 to 0.81 accesses a cycle)
 and the histogram files make 1.38 to 1.60 accesses a cycle. No SRAM enable
-is asserted in the idle run. The standard-cell power of the engine is 3.01%
-of full load when idle and 27.08% with two slices busy (limits 15% and 38%).
+is asserted in the idle run. The standard-cell power of the engine is 3.29%
+of full load when idle and 27.27% with two slices busy (limits 15% and 38%,
+run 017).
 
 The slice's sign-off run measures ``gen_slice[0]`` over the whole
 ``workload`` run, start-up included, and gives 45.71 mW. Of that, 37.92 mW is
 SRAM power in Liberty and 7.79 mW is standard cells. At the engine the
-sign-off command counts every slice at 45.71 mW and gives 373.5 mW in all
-(run 016).
+sign-off command counts every slice at 45.71 mW and gives 374.0 mW in all
+(run 017).
 
 Static IR drop
 --------------
@@ -127,16 +132,16 @@ Level    Net   Liberty basis             Specification's basis (est.)   Limit
 =======  ====  ========================  =============================  =====
 slice    VDD   0.439% (3.07 mV)          0.439% (3.07 mV)               0.6%
 slice    VSS   0.483% (3.38 mV)          0.483% (3.38 mV)               0.6%
-engine   VDD   1.625% (11.38 mV)         0.816% (5.71 mV)               1.8%
-engine   VSS   1.667% (11.67 mV)         0.823% (5.76 mV)               1.8%
+engine   VDD   1.623% (11.36 mV)         0.814% (5.70 mV)               1.8%
+engine   VSS   1.669% (11.68 mV)         0.825% (5.77 mV)               1.8%
 =======  ====  ========================  =============================  =====
 
 The Liberty basis is the sign-off's own figure, from the whole sign-off runs
-of run 016. The specification's basis comes from ``power,ir`` runs of the
-sign-off command on copies of the configurations (below), at the engine on a
-layout of run 015 with the same grid, slices and power (its Liberty-basis
-drop was 1.625% and 1.667% there too). The two levels add up
-to 2.15% on VSS at full load, within the 2.4%.
+of run 017. The specification's basis comes from ``power,ir`` runs of the
+sign-off command on copies of the configurations (below); the engine's was
+made on the layout of run 017 (the same netlist and DEF), and the slice's
+on the unchanged slice of run 016. The two levels add up to 2.15% on VSS at
+full load, within the 2.4%.
 
 ``[power] macro_mw`` adds its figure to the power that Liberty gives each
 instance of the macro, and does not replace it. With 1.5 mW for
@@ -154,7 +159,7 @@ Liberty views without internal and leakage power were named as the macros'
 specification's basis that any instance reaches at full load (1.212 mW for a
 256x64 SRAM and 1.278 mW for a register file, from the table above). That
 slice draws 22.53 mW. At the engine, ``macro_mw.enc_slice`` was set to that
-22.53 mW.
+22.53 mW, and the engine then draws 188.5 mW on the layout of run 017.
 
 The worst drop of the slice does not move with the SRAM power. In the three
 slice runs (45.71, 62.31 and 22.53 mW), the solved voltage of every
@@ -197,15 +202,15 @@ bumps of the rail.
 
 .. figure:: pictures/ir_engine_VDD.png
 
-   Engine, ``VDD``: worst 11.38 mV (1.625%) at the supply node of
+   Engine, ``VDD``: worst 11.36 mV (1.623%) at the supply node of
    ``gen_slice[5]``, (238.90, 100.27) um, which the solver reports on M1.
 
 .. figure:: pictures/ir_engine_VSS.png
 
-   Engine, ``VSS``: worst 11.67 mV (1.667%) at the supply node of
+   Engine, ``VSS``: worst 11.68 mV (1.669%) at the supply node of
    ``gen_slice[4]``, (81.65, 100.66) um, which the solver reports on M1.
 
-The drop inside the spine stays below 8 mV. The slices draw nearly all of
+In run 016's maps, the drop inside the spine stayed below 8 mV. The slices draw nearly all of
 the engine's current, so their nodes carry the worst drop, and a slice's
 node drops more the farther it lies from the nearest bump column of the rail
 (on ``VDD``, 7.5 mV at 5.6 um and 11.4 mV at 37.2 um).
@@ -306,7 +311,7 @@ file names its corner, and one above the budgets names the register and its
 clock latency. Read alone in OpenSTA with the final netlist and the sign-off's
 Liberty files and parasitics of its corner, each SDC gives the sign-off's
 worst setup and hold slack as follows (``scripts/handoff_sdc_check.sh`` in
-``make handoff``, run 016, against that run's whole sign-off at each level).
+``make handoff``, run 017, against that run's whole sign-off at each level).
 
 ======  =====  ======  =====  ===========  ========  =============
 Level   Mode   Corner  Check  Sign-off ps  SDC ps    Difference ps
@@ -323,18 +328,18 @@ slice   shift  TT      setup     5678.074  5678.074          0.000
 slice   shift  TT      hold        15.542    15.542          0.000
 slice   shift  FF      setup     5726.402  5726.402          0.000
 slice   shift  FF      hold         7.658     7.658          0.000
-engine  func   SS      setup       38.459    38.459          0.000
-engine  func   SS      hold        31.259    31.259          0.000
-engine  func   TT      setup      157.193   157.193          0.000
-engine  func   TT      hold        31.144    31.144          0.000
-engine  func   FF      setup      222.983   222.983          0.000
-engine  func   FF      hold        23.266    23.266          0.000
-engine  shift  SS      setup     5028.033  5028.033          0.000
-engine  shift  SS      hold        30.603    30.603          0.000
-engine  shift  TT      setup     5325.604  5325.604          0.000
-engine  shift  TT      hold        30.885    30.885          0.000
-engine  shift  FF      setup     5487.450  5487.450          0.000
-engine  shift  FF      hold        23.266    23.266          0.000
+engine  func   SS      setup       48.241    48.241          0.000
+engine  func   SS      hold        42.853    42.853          0.000
+engine  func   TT      setup      166.473   166.473          0.000
+engine  func   TT      hold        33.230    33.230          0.000
+engine  func   FF      setup      234.333   234.333          0.000
+engine  func   FF      hold        22.640    22.640          0.000
+engine  shift  SS      setup     5048.266  5048.266          0.000
+engine  shift  SS      hold        42.853    42.853          0.000
+engine  shift  TT      setup     5322.773  5322.773          0.000
+engine  shift  TT      hold        33.230    33.230          0.000
+engine  shift  FF      setup     5474.440  5474.440          0.000
+engine  shift  FF      hold        22.640    22.640          0.000
 ======  =====  ======  =====  ===========  ========  =============
 
 Every difference is below 0.001 ps.

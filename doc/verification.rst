@@ -162,8 +162,9 @@ below come from ``signoff run signoff/engine.toml --only
 design,bench,coverage,mutants -j 6`` and the same command with
 ``signoff/slice.toml``, on the RTL of commit ``f97ac10`` with the bench that
 adds the SRAM and cycle checks and the reader blocks. The whole sign-off runs
-of run 016 (``runs/016-make-signoff.rst``) gave the same coverage and mutant
-figures at both levels. Bench time is the
+of runs 016 and 017 (``runs/016-make-signoff.rst``,
+``runs/017-make-signoff.rst``) gave the same coverage and mutant figures at
+both levels. Bench time is the
 processor time of all runs that the bench check reports, which moves with the
 load on the machine.
 

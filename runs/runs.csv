@@ -30,3 +30,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,ccba8f0,engine,final,38.5,0,23.3,3,0,3585.0,axil_clk chain of trunk and light stages: balance -12.2/-12.9/-12.8 ps at SS/TT/FF (was -6.9/-21.6/-30.4 on the flow's extraction); stream rule dropped (never drawn); port cells above pins; pins three to a gap; input fences; worst cell-pin slew 304.8 ps; 4 stream nets over 288 ps
 016,b0b4098,slice,final,23.1,0,7.7,2,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS 29; die-area goal pass; mutants 27 of 30 control 19 of 20; 45.71 mW; IR 0.439% VDD 0.483% VSS
 016,b0b4098,engine,final,38.5,0,23.3,3,0,3585.0,make signoff from a clean checkout; SIGNOFF PASS 30; drc 564 windows no class beyond stock; lvs pass; IR 1.626% VDD 1.667% VSS; 373.5 mW (136.3 mW with SRAMs on the specification's basis); mutants 28 of 30 control 16 of 20; own checks 17 passed 1 failed (stream-nets)
+017,5e47f96,slice,final,23.1,0,7.7,1,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS 29; die-area goal pass; mutants 27 of 30 control 19 of 20; 45.71 mW; IR 0.439% VDD 0.483% VSS
+017,5e47f96,engine,final,48.2,0,22.6,11,0,3677.2,make signoff from a clean checkout; stream pins two to a strap gap with every wire fenced; SIGNOFF PASS 30; drc 564 windows no class beyond stock; lvs pass; IR 1.623% VDD 1.669% VSS; 374.0 mW (136.8 mW with SRAMs on the specification's basis); 582 of 582 stream nets within 288 ps (worst 241.1 ps); own checks 18 passed 0 failed
+017,5e47f96,slice,release,23.1,0,7.7,1,0,8112.9,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 30 (record 17 of 17)
+017,5e47f96,engine,release,48.2,0,22.6,11,0,3677.1,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 31 (record 18 of 18); drc 564 windows 2161 s

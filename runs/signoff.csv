@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_build_max_cycles,1164
 engine,bench_cycles_per_block,397.22
 engine,bench_slice_period_max_cycles,3214
-engine,cell_area_um2,3584.97
+engine,cell_area_um2,3677.15
 engine,core_area_um2,28546.3
 engine,die_area_um2,274259
 engine,excepted_endpoints,267
 engine,exceptions,6
-engine,hold_slack_ns,0.023266
+engine,hold_slack_ns,0.02264
 engine,max_delays_ns,0.943
 engine,period_ns,0.943
-engine,power_mw,373.477
-engine,setup_slack_ns,0.038459
+engine,power_mw,373.957
+engine,setup_slack_ns,0.048241
 engine,synth_cells,12344
 engine,timed_endpoints,25116
-engine,wire_length_um,630401
+engine,wire_length_um,647613
 slice,bench_build_max_cycles,1164
 slice,bench_cycles_per_block,397.22
 slice,bench_slice_period_max_cycles,3214
