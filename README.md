@@ -73,7 +73,7 @@ SRAMs' typical-only timing views or on an SRAM power estimate.
 | Coverage | lines and branches at least 90% | slice 100% and 99.9%; engine 99.8% and 99.6% | run 017 |
 | Mutants | at least 85%, control 70% | slice 27 of 30 (control 19 of 20); engine 28 of 30 (control 16 of 20) | run 017 |
 | Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top; see the plan's size by unit | run 017 |
-| CI | about 20 minutes | 1,210 s in a clean clone beside a `make signoff` (913 and 988 s in earlier clones) | CI dry runs |
+| CI | about 20 minutes | 745 s in a clean clone of `2fcf5a4` with an empty HOME (1,210 s beside a `make signoff`; 913 and 988 s in earlier clones) | CI dry runs |
 
 Power at TT for each workload, with the SRAMs on the specification's basis
 (1.5 mW per 256x64 SRAM and 0.8 mW per 64x64 register file at one access a
