@@ -169,6 +169,10 @@ FORCE:
 # pictures of both routed levels for the documents
 ROUTED_PICTURE_LEFS = $(wildcard $(PLATFORM_LEF)/asap7_tech_*.lef) $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+# the supply straps hide the whole engine, so the README's picture leaves out the supply nets and
+# every layer above M7, where the stream wires run
+SIGNAL_PICTURE_OPTIONS = {Nets/Power false} {Nets/Ground false} {Layers/V7 false} {Layers/M8 false} \
+	{Layers/V8 false} {Layers/M9 false}
 pictures-routed:
 	mkdir -p build/layout
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/6_final.def IMAGE=build/layout/slice_routed.png WIDTH=480 \
@@ -176,4 +180,7 @@ pictures-routed:
 		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/6_final.def IMAGE=build/layout/engine_routed.png WIDTH=800 \
 		LEFS="$(ROUTED_PICTURE_LEFS) $(SLICE_ABSTRACT)/enc_slice.lef" \
+		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_RESULTS)/6_final.def IMAGE=build/layout/engine_routed_signals.png WIDTH=800 \
+		LEFS="$(ROUTED_PICTURE_LEFS) $(SLICE_ABSTRACT)/enc_slice.lef" DISPLAY_OPTIONS='$(SIGNAL_PICTURE_OPTIONS)' \
 		openroad -exit -no_init -no_splash $(LAYOUT_SCRIPTS)/picture_routed.tcl

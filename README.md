@@ -9,7 +9,7 @@ prices both against the raw bytes and sends the cheapest. The design is
 implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 (`enc_slice`) and `engine` (`enc_engine`, eight slices and the spine logic).
 
-![Engine routed: eight slices in two rows around the spine](doc/pictures/engine_routed.png)
+![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
 **Status: release 1.0, commit `5e47f96`.** `make signoff` was run from a
 clean checkout of that commit (run 017 in `runs/`, 1 h 23 min): the whole
@@ -91,6 +91,8 @@ Liberty, which charges every SRAM clock edge; all SRAM figures are estimates
 
 All figures in mW. The slice rows are the mean of the eight slices in the
 engine's runs. IR maps of both rails and levels are in `doc/pictures/ir_*.png`.
+The full routed engine, supply straps included, is in
+`doc/pictures/engine_routed.png`.
 
 ## Using it
 
