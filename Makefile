@@ -29,6 +29,7 @@ include tools/synthesis.mk
 include scripts/handoff.mk
 include scripts/paths.mk
 include scripts/power.mk
+include eco/eco.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
 	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan ci signoff \

@@ -47,6 +47,37 @@ with ``s_lit_tlast`` it ends a non-empty block and is otherwise ignored. The
 engine takes at most one beat every two cycles, because the slice links move
 16 bytes a cycle.
 
+Malformed beats
+~~~~~~~~~~~~~~~
+
+A beat that carries at least one byte and breaks the rule above is malformed.
+That is a beat without ``s_lit_tlast`` whose ``s_lit_tkeep`` is not all ones,
+or a beat with ``s_lit_tlast`` whose ``s_lit_tkeep`` is not ``2**n - 1`` for
+some ``n`` from 1 to 32. A beat whose ``s_lit_tkeep`` is zero is never
+malformed, because it delivers no byte and its handling is defined above, and
+AXI4-Stream allows beats of null bytes. From release 1.1 the engine counts
+malformed beats in ``KEEP_ERRORS``. It takes them and codes their bytes
+exactly as release 1.0 does, as follows.
+
+* Each beat is split into two 16-byte words, the low word from bits 127:0 and
+  the high word from bits 255:128. The count of a word is the number of ones
+  in its half of ``s_lit_tkeep`` (bits 15:0 or 31:16), whatever their
+  positions.
+* The low word of every beat that carries a byte goes to the block. The high
+  word follows it only when its count is above zero.
+* The block's length is the sum of its words' counts. Its bytes are the first
+  that many bytes of its words laid end to end, each word whole. A byte whose
+  ``s_lit_tkeep`` bit is low can therefore be coded, and a byte whose bit is
+  high can be left out.
+* A block ends at a beat with ``s_lit_tlast`` that carries a byte, at an empty
+  beat with ``s_lit_tlast`` once the block holds a byte, and after its 128th
+  beat that carries a byte. A block of malformed beats can thus end short of
+  4,096 bytes without ``s_lit_tlast``.
+* The frame is the frame of a block of those bytes, as :doc:`coding` defines
+  it, and ``BYTES_IN`` grows by the number of ones in ``s_lit_tkeep``.
+
+A legal stream gives the same blocks under these rules as under the rule above.
+
 Encoded stream
 --------------
 
@@ -136,6 +167,7 @@ Offset   Name                Type  Reset        Fields
 0x038    ``FRAMES_RANS``     RO    0            frames with coder 2
 0x03c    ``FRAMES_SINGLE``   RO    0            frames with coder 3
 0x040    ``BUILD_MAX``       RO    0            11:0 longest code build in core cycles, waits excluded
+0x044    ``KEEP_ERRORS``     RO    0            malformed literal beats taken (release 1.1)
 =======  ==================  ====  ===========  ===============================================
 
 ``STATUS`` bit 8 is high when every slice is idle and no block or frame is in
@@ -148,6 +180,13 @@ their sum can lead ``FRAMES_OUT`` by the frames still in the engine.
 waits for the lanes to finish the previous block, so the figure is the
 builder's own work and does not depend on traffic. A clear and a count in the same cycle leave the
 counter at zero.
+
+``KEEP_ERRORS`` counts every malformed beat that the literal stream takes (see
+Malformed beats). A beat reaches ``KEEP_ERRORS`` in the same cycle as its
+bytes reach ``BYTES_IN``, so a ``COUNT_CLEAR`` that drops a beat's bytes from
+``BYTES_IN`` drops its count as well, and one that keeps them keeps it.
+``COUNT_CLEAR`` and the core reset clear it like the other counters. Release
+1.0 has no ``KEEP_ERRORS`` and answers DECERR at 0x044.
 
 Reset behaviour
 ---------------
@@ -191,14 +230,14 @@ Slice ports
 Every slice port is registered inside the slice, and the engine registers it on
 its side as well. ``LANES`` is a parameter from 1 to 3 (2 here).
 
-=====================  ===  ==========================================================================================
+=====================  ===  ==================================================================================================
 Port                   Dir  Function
-=====================  ===  ==========================================================================================
+=====================  ===  ==================================================================================================
 ``clk``                in   gated core clock from the engine
 ``rst_n``              in   synchronous reset, active low, registered in the engine
 ``in_valid``           in   a word of the current block is on ``in_data``
 ``in_data[127:0]``     in   16 block bytes
-``in_bytes[4:0]``      in   valid bytes of the word, 1 to 16, fewer than 16 only with ``in_last``
+``in_bytes[4:0]``      in   valid bytes of the word, 1 to 16, fewer than 16 only with ``in_last`` (0 to 16 after a malformed beat)
 ``in_last``            in   last word of the block
 ``in_mode[1:0]``       in   coder mode, valid with every word of the block
 ``in_seq[15:0]``       in   block sequence number, valid with every word
@@ -216,7 +255,7 @@ Port                   Dir  Function
 ``test_mode``          in   test mode
 ``scan_in[C-1:0]``     in   chain inputs
 ``scan_out[C-1:0]``    out  chain outputs
-=====================  ===  ==========================================================================================
+=====================  ===  ==================================================================================================
 
 Input link
 ~~~~~~~~~~
