@@ -30,10 +30,11 @@ include scripts/handoff.mk
 include scripts/paths.mk
 include scripts/power.mk
 include eco/eco.mk
+include eco/paths.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
-	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan ci signoff \
-	signoff-design-slice signoff-design-engine FORCE
+	place-slice place-slice-global place-engine early early-slice early-engine early-engine-eco check-floorplan ci \
+	signoff signoff-design-slice signoff-design-engine signoff-design-engine-eco FORCE
 
 all: synth-slice synth-engine
 
@@ -123,12 +124,17 @@ early-slice:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_EARLY_DEF) --out build/signoff_early/slice -j $(THREADS)
 early-engine: $(ENGINE_NETLIST)
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_NETLIST) --out build/signoff_early/engine -j $(THREADS)
+early-engine-eco: $(ECO_NETLIST)
+	$(SIGNOFF) run signoff/engine_eco.toml --early $(ECO_NETLIST) --out build/signoff_early/engine_eco -j $(THREADS)
 
 # sources and bench as sign-off sees them
 signoff-design-slice:
 	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/slice -j $(THREADS)
 signoff-design-engine:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine -j $(THREADS)
+signoff-design-engine-eco: eco-sources
+	$(SIGNOFF) run signoff/engine_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine_eco \
+		-j $(THREADS)
 
 # the engine's mutants take most of the time, so the other steps run beside them on half the threads
 CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -140,7 +146,7 @@ ci:
 # project's own checks; every step runs, and the count of failed ones decides
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
 	stream-nets four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios power-table handoff \
-	pictures-routed
+	pictures-routed $(ECO_SIGNOFF_STEPS)
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@sh scripts/ci.sh $(SIGNOFF_STEPS)
