@@ -15,6 +15,9 @@ HUFFMAN_TABLE_BYTES = 128
 RANS_TABLE_BYTES = 384
 MAX_BLOCK = 4096
 MAX_LANES = 3
+BEAT_BYTES = 32
+BLOCK_BEATS = 128
+FULL_KEEP = (1 << 32) - 1
 
 CODER_RAW = 0
 CODER_HUFFMAN = 1
@@ -321,6 +324,66 @@ def header_fields(header):
         "lane_bytes": [(header >> (64 + 16 * lane)) & 0x1fff for lane in range(MAX_LANES)],
         "words": header >> 112,
     }
+
+
+# literal stream, beat by beat
+
+def keep_count(keep):
+    return bin(keep).count("1")
+
+
+def beat_malformed(keep, last):
+    if keep == 0:
+        return False
+    if last:
+        return keep & (keep + 1) != 0
+    return keep != FULL_KEEP
+
+
+def beat_words(data, keep):
+    low = (bytes(data[:WORD_BYTES]), keep_count(keep & 0xffff))
+    high = (bytes(data[WORD_BYTES:BEAT_BYTES]), keep_count(keep >> 16))
+    return [low, high] if high[1] else [low]
+
+
+def block_from_words(words):
+    length = sum(count for _, count in words)
+    return b"".join(data for data, _ in words)[:length]
+
+
+# beats are (data, keep, last); the words of a block still open are returned too
+def stream_blocks(beats):
+    blocks = []
+    words = []
+    beat_count = 0
+    for data, keep, last in beats:
+        if keep:
+            words += beat_words(data, keep)
+            beat_count += 1
+        if words and (last or beat_count == BLOCK_BEATS):
+            blocks.append(block_from_words(words))
+            words = []
+            beat_count = 0
+    return blocks, words
+
+
+def keep_errors(beats):
+    return sum(1 for _, keep, last in beats if beat_malformed(keep, last))
+
+
+def bytes_in(beats):
+    return sum(keep_count(keep) for _, keep, _ in beats)
+
+
+def legal_beats(block, last=True, filler=None):
+    beats = []
+    for start in range(0, len(block), BEAT_BYTES):
+        chunk = block[start:start + BEAT_BYTES]
+        data = bytearray(filler(BEAT_BYTES) if filler else bytes(BEAT_BYTES))
+        data[:len(chunk)] = chunk
+        final = start + BEAT_BYTES >= len(block)
+        beats.append((bytes(data), (1 << len(chunk)) - 1, last and final))
+    return beats
 
 
 # decoder, from the frame alone
@@ -819,6 +882,86 @@ def test_round_trip(test, rng):
     test.report("encode and decode", mark)
 
 
+def test_literal_stream(test, rng):
+    mark = test.mark()
+
+    # which beats are malformed
+    runs = [(1 << n) - 1 for n in range(1, 33)]
+    keeps = runs + [1 << n for n in range(32)] + [run << shift for run in runs[:8] for shift in (1, 4, 16, 24)]
+    keeps += [FULL_KEEP ^ (1 << n) for n in range(32)] + [rng.randrange(1 << 32) for _ in range(2000)] + [0]
+    for keep in keeps:
+        keep &= FULL_KEEP
+        test.check(beat_malformed(keep, True) == (keep != 0 and keep not in runs),
+                   "malformed rule for %08x with tlast" % keep)
+        test.check(beat_malformed(keep, False) == (keep not in (0, FULL_KEEP)),
+                   "malformed rule for %08x without tlast" % keep)
+
+    first = bytes(range(0x40, 0x60))
+    second = bytes(range(0xa0, 0xc0))
+    other = bytes(range(0x10, 0x30))
+
+    def case(beats, blocks, errors, label):
+        found, open_words = stream_blocks(beats)
+        test.check(found == blocks and not open_words, "blocks of %s" % label)
+        test.check(keep_errors(beats) == errors, "error count of %s" % label)
+        test.check(bytes_in(beats) == sum(len(block) for block in blocks), "BYTES_IN of %s" % label)
+
+    case([(first, 0x0000fff0, True)], [first[:12]], 1, "a last beat that starts at bit 4")
+    case([(first, 0x00010000, True)], [first[:1]], 1, "a last beat with only bit 16 set")
+    case([(first, 0x80000000, True)], [first[:1]], 1, "a last beat with only bit 31 set")
+    case([(first, FULL_KEEP, False), (second, 0x000000f7, True)], [first + second[:7]], 1, "a last beat with a hole")
+    case([(first, 0x00000fff, False), (second, FULL_KEEP, True)], [first[:16] + second[:28]], 1,
+         "a short beat before the last")
+    case([(first, 0xffff7fff, False), (second, 0x0000ffff, True)], [first + second[:15]], 1,
+         "a hole in a beat before the last")
+    case([(first, 0xffff0000, False), (second, 0x00ffffff, True)], [first + second[:8]], 1,
+         "a beat with an empty low half")
+    case([(other, 0, False), (first, FULL_KEEP, False), (other, 0, False), (other, 0, True), (other, 0, True),
+          (second, 0x00000001, True)], [first, second[:1]], 0, "empty beats")
+
+    # a block ends after its 128th beat, and an empty tlast beat then ends nothing
+    beats = [(bytes([beat]) * BEAT_BYTES, 0x00000003, False) for beat in range(BLOCK_BEATS)]
+    beats += [(other, 0, True), (second, 0x00000003, False), (first, 0, True)]
+    expected = b"".join(bytes([beat]) * WORD_BYTES for beat in range(16))
+    case(beats, [expected, second[:2]], BLOCK_BEATS + 1, "128 short beats")
+    beats = [(bytes([beat]) * BEAT_BYTES, 0x00000003, False) for beat in range(BLOCK_BEATS)] + [(second, 1, True)]
+    case(beats, [expected, second[:1]], BLOCK_BEATS, "a beat after 128 short beats")
+    found, open_words = stream_blocks([(first, 0x00000003, False), (second, 0, False)])
+    test.check(found == [] and open_words == [(first[:16], 2)], "a block left open")
+
+    # a legal stream gives the blocks that it was made of
+    for trial in range(60):
+        blocks = []
+        beats = []
+        count = rng.randrange(1, 6)
+        for number in range(count):
+            length = rng.choice([4096, rng.randrange(1, 4097), rng.randrange(1, 65)])
+            block = random_block(rng, length)
+            blocks.append(block)
+            continued = length == 4096 and number + 1 < count and rng.random() < 0.5
+            beats += legal_beats(block, not continued, rng.randbytes)
+            if rng.random() < 0.2:
+                beats.append((rng.randbytes(BEAT_BYTES), 0, True))
+        found, open_words = stream_blocks(beats)
+        test.check(found == blocks and not open_words, "legal stream %d" % trial)
+        test.check(keep_errors(beats) == 0, "malformed beat in legal stream %d" % trial)
+
+    # random keeps: lengths and counts follow the beats
+    for trial in range(200):
+        beats = []
+        for _ in range(rng.randrange(1, 300)):
+            keep = rng.choice([0, FULL_KEEP, rng.randrange(1 << 32), (1 << rng.randrange(1, 33)) - 1,
+                               rng.randrange(1 << 16) << rng.choice((0, 16))])
+            beats.append((rng.randbytes(BEAT_BYTES), keep, rng.random() < 0.1))
+        found, open_words = stream_blocks(beats)
+        carried = sum(count for _, count in open_words)
+        test.check(sum(len(block) for block in found) + carried == bytes_in(beats), "bytes of random stream %d" % trial)
+        test.check(all(1 <= len(block) <= MAX_BLOCK for block in found), "block lengths of random stream %d" % trial)
+        ends = sum(1 for _, keep, last in beats if keep and last)
+        test.check(len(found) >= ends, "blocks of random stream %d" % trial)
+    test.report("literal stream", mark)
+
+
 def self_test():
     rng = random.Random(20240611)
     test = SelfTest()
@@ -826,6 +969,7 @@ def self_test():
     test_reciprocals(test, rng)
     test_lengths(test, rng)
     test_round_trip(test, rng)
+    test_literal_stream(test, rng)
     print("total %d checks, %d failed" % (test.checks, test.failures))
     return 1 if test.failures else 0
 

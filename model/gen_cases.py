@@ -198,6 +198,192 @@ def merge_cases():
     return cases
 
 
+def malformed_keep(rng):
+    shape = rng.randrange(4)
+    if shape == 0:
+        return model.FULL_KEEP ^ (1 << rng.randrange(32))
+    if shape == 1:
+        return (1 << rng.randrange(1, 32)) - 1
+    if shape == 2:
+        return rng.randrange(1, model.FULL_KEEP)
+    return rng.randrange(1, 1 << 16) << 16
+
+
+def beats_of(data, keeps, last):
+    size = model.BEAT_BYTES
+    beats = [(data[k * size:(k + 1) * size], keep, False) for k, keep in enumerate(keeps)]
+    beats[-1] = beats[-1][:2] + (last,)
+    return beats
+
+
+def text_beats(rng, keeps, last=True):
+    return beats_of(text_block(rng, model.BEAT_BYTES * len(keeps)), keeps, last)
+
+
+def random_beats(rng, keeps, last=True):
+    return beats_of(rng.randbytes(model.BEAT_BYTES * len(keeps)), keeps, last)
+
+
+# mostly one symbol, so that auto mode chooses rANS
+def skewed_beats(rng, keeps, last=True):
+    data = bytes(rng.choice(b"t" * 60 + b"eaoin") for _ in range(model.BEAT_BYTES * len(keeps)))
+    return beats_of(data, keeps, last)
+
+
+def empty_beat(rng, last):
+    return (rng.randbytes(model.BEAT_BYTES), 0, last)
+
+
+def kinds_group(rng):
+    full = model.FULL_KEEP
+    items = []
+
+    # every kind of malformed beat
+    items.append(text_beats(rng, [0xffff7fff, 0xfeffffff, 0x0000ffff]))
+    items.append(text_beats(rng, [0x00000fff, full, 0x0000003f]))
+    items.append(text_beats(rng, [0x7fffffff, full]))
+    items.append(random_beats(rng, [full, 0x000000f7]))
+    items.append(text_beats(rng, [0x0000fff0]))
+    items.append(random_beats(rng, [0x80000000]))
+    items.append(text_beats(rng, [0xffff0000, 0x00ffffff]))
+    items.append(random_beats(rng, [0x00010000]))
+    items.append([(b"\x77" * model.BEAT_BYTES, 0xfffeffff, False), (b"\x77" * model.BEAT_BYTES, 0x00000ff0, True)])
+
+    # beats that carry no byte, before, inside and after blocks
+    items.append([empty_beat(rng, False)])
+    items.append(text_beats(rng, [full, 0x0000ffff], last=False) + [empty_beat(rng, False)]
+                 + random_beats(rng, [0x0f0f0f0f], last=False) + [empty_beat(rng, True)])
+    items.append([empty_beat(rng, True)])
+    items.append([empty_beat(rng, False), empty_beat(rng, True)])
+    items.append(random_beats(rng, [0x00000003, 0x000000ff]) + [empty_beat(rng, True)])
+
+    # blocks that end after their 128th beat, short of 4,096 bytes
+    items.append(random_beats(rng, [0x00000003] * model.BLOCK_BEATS, last=False))
+    items.append([empty_beat(rng, True)])
+    items.append(skewed_beats(rng, [0xfffffffe] * model.BLOCK_BEATS, last=False))
+    keeps = [full if k % 3 == 0 else malformed_keep(rng) for k in range(model.BLOCK_BEATS)]
+    items.append(text_beats(rng, keeps, last=False))
+
+    # short blocks of random keeps
+    for _ in range(12):
+        keeps = [malformed_keep(rng) for _ in range(rng.randrange(1, 6))]
+        keeps[-1] = rng.choice([keeps[-1], full, (1 << rng.randrange(1, 33)) - 1])
+        items.append(rng.choice([text_beats, random_beats])(rng, keeps))
+
+    # legal blocks after them, with filler where tkeep is low
+    for length in (1, 31, 32, 33, 100, 4096):
+        items.append(model.legal_beats(text_block(rng, length), True, rng.randbytes))
+    items.append(model.legal_beats(text_block(rng, 4096), False, rng.randbytes))
+    items.append(model.legal_beats(text_block(rng, 50), True, rng.randbytes))
+    return items
+
+
+# every beat malformed, with a byte count that differs from its neighbours
+def sweep_group(rng):
+    keeps = []
+    while len(keeps) < model.BLOCK_BEATS:
+        keep = malformed_keep(rng)
+        if not keeps or model.keep_count(keep) != model.keep_count(keeps[-1]):
+            keeps.append(keep)
+    return [text_beats(rng, keeps, last=False)]
+
+
+def reset_group(rng):
+    return [random_beats(rng, [malformed_keep(rng) for _ in range(model.BLOCK_BEATS)], last=False)
+            for _ in range(2)]
+
+
+def after_reset_group(rng):
+    items = [text_beats(rng, [0x00ff00ff, model.FULL_KEEP, 0x00000005])]
+    items.append(model.legal_beats(text_block(rng, 300), True, rng.randbytes))
+    items.append(random_beats(rng, [0x0000fffe]))
+    items.append(model.legal_beats(rng.randbytes(4096), True, rng.randbytes))
+    items.append(text_beats(rng, [0xffffdfff, 0x000001ff]))
+    items.append(model.legal_beats(text_block(rng, 77), True, rng.randbytes))
+    return items
+
+
+def keep_groups():
+    rng = random.Random(5005)
+    groups = [kinds_group(rng)]
+    groups += [sweep_group(rng) for _ in range(4)]
+    groups.append(reset_group(rng))
+    groups.append(after_reset_group(rng))
+    return groups
+
+
+def keep_cases(groups):
+    cases = []
+    for number, items in enumerate(groups):
+        for item in items:
+            blocks, open_words = model.stream_blocks(item)
+            if len(blocks) > 1 or open_words:
+                raise ValueError("keep group %d has an item that is not one whole block" % number)
+            cases += [(block, model.MODE_AUTO) for block in blocks]
+    return cases
+
+
+def write_beats(directory, groups):
+    with open(os.path.join(directory, "keep.beats.hex"), "w") as handle:
+        handle.write(BANNER + "\n")
+        for items in groups:
+            beats = [beat for item in items for beat in item]
+            for number, (data, keep, last) in enumerate(beats):
+                flags = int(last) | (number == len(beats) - 1) << 1
+                handle.write("%02x%08x%064x\n" % (flags, keep, int.from_bytes(data, "little")))
+        handle.write("ff" + "f" * 72 + "\n")
+    beats = [beat for items in groups for item in items for beat in item]
+    print("keep      %3d beat groups %4d beats, %d malformed, %d without a byte" % (
+        len(groups), len(beats), model.keep_errors(beats), sum(1 for _, keep, _ in beats if keep == 0)))
+
+
+def check_beats(directory, groups, cases):
+    lines = read_hex(os.path.join(directory, "keep.beats.hex"))
+    errors = 0
+    if lines[-1] >> 288 != 0xff:
+        print("keep: beats file has no end line")
+        return 1
+    read_groups = [[]]
+    for line in lines[:-1]:
+        data = (line & ((1 << 256) - 1)).to_bytes(model.BEAT_BYTES, "little")
+        read_groups[-1].append((data, (line >> 256) & model.FULL_KEEP, bool(line >> 288 & 1)))
+        if line >> 289 & 1:
+            read_groups.append([])
+    read_groups.pop()
+    blocks = []
+    for beats in read_groups:
+        found, open_words = model.stream_blocks(beats)
+        if open_words:
+            errors += 1
+            print("keep: a beat group ends inside a block")
+        blocks += found
+    if blocks != [block for block, _ in cases] or len(read_groups) != len(groups):
+        errors += 1
+        print("keep: the beats do not give the blocks of the set")
+
+    # the kinds that the keep_errors run needs
+    beats = read_groups[0]
+    needed = {
+        "hole before the last": lambda keep, last: not last and keep != model.FULL_KEEP
+        and keep & (keep + 1) != 0,
+        "short beat before the last": lambda keep, last: not last and keep and keep & (keep + 1) == 0
+        and keep != model.FULL_KEEP,
+        "last beat with a hole": lambda keep, last: last and keep & 1 and keep & (keep + 1) != 0,
+        "last beat off bit 0": lambda keep, last: last and keep and not keep & 1,
+        "empty beat with tlast": lambda keep, last: last and not keep,
+        "empty beat without tlast": lambda keep, last: not last and not keep,
+    }
+    for name, condition in needed.items():
+        if not any(condition(keep, last) for _, keep, last in beats):
+            errors += 1
+            print("keep: no %s in the first group" % name)
+    coders = {model.header_fields(model.encode_frame(block, mode, LANES)[0])["coder"] for block, mode in cases}
+    if coders != {0, 1, 2, 3}:
+        errors += 1
+        print("keep: coders %s only" % sorted(coders))
+    return errors
+
+
 def write_set(directory, name, cases):
     blocks = []
     index = []
@@ -357,6 +543,14 @@ def main():
                 print("mixed: %d bytes, over 100 KiB" % total)
         if name == "merge":
             errors += check_depth(cases)
+
+    groups = keep_groups()
+    cases = keep_cases(groups)
+    if not arguments.check:
+        write_set(arguments.out, "keep", cases)
+        write_beats(arguments.out, groups)
+    errors += check_set(arguments.out, "keep", cases)
+    errors += check_beats(arguments.out, groups, cases)
     print("decode check: %d errors" % errors)
     return 1 if errors else 0
 
