@@ -136,17 +136,20 @@ signoff-design-engine-eco: eco-sources
 	$(SIGNOFF) run signoff/engine_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine_eco \
 		-j $(THREADS)
 
-# the engine's mutants take most of the time, so the other steps run beside them on half the threads
+# the two engines' mutants take most of the time, so they run side by side and the other steps beside
+# them on half the threads; the patched sources are made first, because two lanes read them
 CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-ci:
-	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(CI_SIDE_THREADS) signoff-design-slice \
-		place-slice equivalence-slice-placed early-slice early-engine check-floorplan
+ci: eco-sources
+	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(THREADS) signoff-design-engine-eco \
+		-- THREADS=$(CI_SIDE_THREADS) signoff-design-slice place-slice equivalence-slice-placed early-slice early-engine \
+		early-engine-eco check-floorplan
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
-# project's own checks; every step runs, and the count of failed ones decides
+# project's own checks; every step runs, and the count of failed ones decides. The hand-off
+# comes last, because it also takes the ECO engine's views from the ECO's sign-off run
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios power-table handoff \
-	pictures-routed $(ECO_SIGNOFF_STEPS)
+	stream-nets four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios power-table \
+	pictures-routed $(ECO_SIGNOFF_STEPS) handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@sh scripts/ci.sh $(SIGNOFF_STEPS)

@@ -97,3 +97,91 @@ $(ECO_DIR)/wrap/pass: $(ECO_DIR)/wrap/inputs.sum
 
 pins-engine-eco: eco-final
 	$(PYTHON) scripts/pin_order.py engine $(ECO_LAYOUT_DIR)/6_final.def --out $(PIN_TABLES)/engine_eco.csv
+
+# the ECO engine's whole sign-off run, after the release levels'
+ECO_SIGNOFF ?= build/signoff/engine_eco
+.PHONY: signoff-engine-eco
+signoff-engine-eco: eco-sources eco-synth eco-final pins-engine-eco
+	$(SIGNOFF) run signoff/engine_eco.toml -j $(THREADS) --record
+
+# the project's own checks on the ECO engine, beside the release engine's
+ECO_CHECKS ?= build/checks/engine_eco
+ECO_SIGNOFF_PARASITICS = $(ECO_SIGNOFF)/parasitics
+ECO_TWINS = layout-check-engine-eco check-bumps-eco clock-balance-eco stream-nets-eco four-state-eco sram-idle-eco \
+	netlist-shares-eco scan-shift-eco flat-timing-eco worst-paths-eco power-ratios-eco power-table-eco
+.PHONY: $(ECO_TWINS) eco-abstract
+
+layout-check-engine-eco: eco-final
+	$(PYTHON) scripts/check_floorplan.py engine --placed $(ECO_LAYOUT_DIR)/6_final.def \
+		--slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
+
+check-bumps-eco: eco-final
+	$(PYTHON) scripts/bump_sources.py --check $(ECO_LAYOUT_DIR)/6_final.def signoff/engine_eco.toml
+
+# clock balance and stream nets on the ECO sign-off's extraction
+clock-balance-eco: eco-final
+	mkdir -p $(ECO_CHECKS)
+	rm -f $(ECO_CHECKS)/clock_balance.tsv
+	for corner in slow typical fast; do \
+		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/clock_balance.tcl CORNERS=$$corner \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc BALANCE_PARASITICS=$(abspath $(ECO_SIGNOFF_PARASITICS)) \
+		BALANCE_REPORT=$(abspath $(ECO_CHECKS))/clock_balance.tsv RUN_LOG_NAME_STEM=clock_balance_$$corner \
+		> $(ECO_CHECKS)/clock_balance_$$corner.log 2>&1 || { tail -20 $(ECO_CHECKS)/clock_balance_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_balance.py $(ECO_CHECKS)/clock_balance.tsv --max-difference 20
+
+stream-nets-eco: eco-final
+	mkdir -p $(ECO_CHECKS)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/stream_report.tcl CORNERS=slow \
+		TIMING_SDC_SOURCE=$(CURDIR)/constraints/engine_func.sdc STREAM_SPEF=$(abspath $(ECO_SIGNOFF_PARASITICS))/SS.spef \
+		STREAM_SLEWS=$(abspath $(ECO_CHECKS))/stream_slews.tsv RUN_LOG_NAME_STEM=stream_report \
+		> $(ECO_CHECKS)/stream_report.log 2>&1 || { tail -20 $(ECO_CHECKS)/stream_report.log; exit 1; }
+	$(PYTHON) scripts/stream_nets.py $(ECO_LAYOUT_DIR)/6_final.def $(ECO_CHECKS)/stream_slews.tsv --max-slew 288
+
+# the patched RTL
+four-state-eco: eco-sources
+	sh scripts/four_state.sh --design $(ECO_DESIGN) --out $(ECO_CHECKS)/four_state
+
+sram-idle-eco: eco-sources
+	sh scripts/sram_idle.sh --design $(ECO_DESIGN) --out $(ECO_CHECKS)/sram_idle_two-state
+
+# the routed ECO engine, with the release slice
+netlist-shares-eco: eco-final
+	$(PYTHON) scripts/netlist_shares.py $(ECO_LAYOUT_DIR)/6_final.v --top enc_engine
+
+scan-shift-eco: eco-final
+	sh scripts/scan_shift.sh --levels engine --engine-netlist $(ECO_LAYOUT_DIR)/6_final.v \
+		--engine-def $(ECO_LAYOUT_DIR)/6_final.def --out $(ECO_CHECKS)/scan_shift
+
+flat-timing-eco: eco-final
+	sh scripts/flat_timing.sh --engine-netlist $(ECO_LAYOUT_DIR)/6_final.v --engine-parasitics $(ECO_SIGNOFF_PARASITICS) \
+		--engine-timing $(ECO_SIGNOFF)/timing --out $(ECO_CHECKS)/flat_timing
+
+worst-paths-eco: eco-final
+	sh scripts/worst_paths.sh --levels engine --engine-signoff $(ECO_SIGNOFF) --engine-def $(ECO_LAYOUT_DIR)/6_final.def \
+		--threads $(THREADS) --out $(ECO_CHECKS)/worst_paths
+
+# power of the ECO netlist under its own bench; the table stays in the build folder, because
+# doc/power_table.rst is release 1.0's
+power-ratios-eco: eco-final eco-sources
+	sh scripts/power_ratios.sh --engine $(ECO_LAYOUT_DIR) --design $(ECO_DESIGN) \
+		--testbench $(ECO_SOURCES)/tb/enc_engine_tb.sv --out $(ECO_CHECKS)/power
+
+power-table-eco:
+	$(PYTHON) scripts/power_table.py --power $(ECO_CHECKS)/power --engine $(ECO_LAYOUT_DIR) --slice $(SLICE_RESULTS) \
+		--design $(ECO_DESIGN) --out $(ECO_CHECKS)/power_table.rst
+
+# abstract of the ECO engine for the hand-off, with one corner loaded in each session
+ECO_ABSTRACT ?= $(ECO_DIR)/abstract
+eco-abstract: eco-final
+	mkdir -p $(ECO_ABSTRACT)
+	$(call stale,$(ECO_ABSTRACT)/enc_engine.sdc,$(ECO_LAYOUT_DIR)/6_final.odb) \
+		grep -v set_driving_cell $(ECO_LAYOUT_DIR)/6_final.sdc > $(ECO_ABSTRACT)/enc_engine.sdc
+	for corner in slow typical fast; do \
+		$(call stale,$(ECO_ABSTRACT)/enc_engine_$$corner.lib,$(ECO_LAYOUT_DIR)/6_final.odb) \
+		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/abstract.tcl CORNERS=$$corner \
+		ABSTRACT_DIR=$(abspath $(ECO_ABSTRACT)) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# the ECO sign-off run and every twin, after the release steps and before the hand-off
+ECO_SIGNOFF_STEPS = signoff-engine-eco $(ECO_TWINS) eco-paths

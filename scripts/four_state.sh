@@ -1,13 +1,25 @@
 #!/bin/sh
-# usage: scripts/four_state.sh [RTL_DIR]
+# usage: scripts/four_state.sh [--design FILE] [--out DIR] [RTL_DIR]
 set -e
 cd "$(dirname "$0")/.."
-rtl=${1:-rtl}
+design=designs/engine.json
 out=build/checks/four_state
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design) design=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+rtl=${1:-rtl}
 mkdir -p "$out"
 
-for file in $(python3 scripts/design_list.py designs/engine.json files); do
-  echo "$rtl/${file#rtl/}"
+# a design whose files lie outside rtl/ is read as listed
+for file in $(python3 scripts/design_list.py "$design" files); do
+  case $file in
+    rtl/*) echo "$rtl/${file#rtl/}" ;;
+    *) echo "$file" ;;
+  esac
 done > "$out/files.f"
 echo models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v \
   tb/checks/enc_power_up_tb.sv | tr ' ' '\n' >> "$out/files.f"

@@ -1,11 +1,13 @@
 #!/bin/sh
-# usage: scripts/power_ratios.sh [--engine DIR] [--slice DIR] [--activity DIR]
+# usage: scripts/power_ratios.sh [--engine DIR] [--slice DIR] [--design FILE] [--testbench FILE] [--activity DIR]
 #   [--idle-limit PCT] [--two-slice-limit PCT] [--min-annotated PCT] [--threads N] [--out DIR]
 set -e
 cd "$(dirname "$0")/.."
 
 engine=build/engine/layout/results/asap7/engine/base
 slice=build/slice/layout/results/asap7/slice/base
+design=designs/engine.json
+testbench=tb/enc_engine_tb.sv
 activity=
 idle_limit=15
 two_slice_limit=38
@@ -16,6 +18,8 @@ while [ $# -gt 0 ]; do
   case $1 in
     --engine) engine=$2; shift 2 ;;
     --slice) slice=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --testbench) testbench=$2; shift 2 ;;
     --activity) activity=$2; shift 2 ;;
     --idle-limit) idle_limit=$2; shift 2 ;;
     --two-slice-limit) two_slice_limit=$2; shift 2 ;;
@@ -44,7 +48,7 @@ for level in engine slice; do
 done
 
 # clocks by port and period, the core clock first
-clocks=$(python3 -c 'import json; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("designs/engine.json"))["clocks"]))')
+clocks=$(python3 -c 'import json, sys; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
 period=$(echo "$clocks" | cut -d' ' -f2)
 
 # runs: name, first cycle of the window
@@ -56,7 +60,7 @@ if [ -z "$activity" ]; then
   python3 scripts/power_cells.py --stdcell "$stdcell" --sequential scripts/power_cells.v --out "$out/cells.v" > "$out/cells.log" \
     || { cat "$out/cells.log"; echo "0 passed, 1 failed"; exit 1; }
   printf "%s\n" "$out/cells.v" models/fakeram_256x64.v models/fakeregfile_64x64.v \
-    "$out/inputs/slice/6_final.v" "$out/inputs/engine/6_final.v" tb/enc_engine_tb.sv tb/checks/enc_power_tb.sv > "$out/sim/files.f"
+    "$out/inputs/slice/6_final.v" "$out/inputs/engine/6_final.v" "$testbench" tb/checks/enc_power_tb.sv > "$out/sim/files.f"
   flags="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DPOWER_DUMP --trace-saif --trace-underscore --x-initial unique --x-assign unique"
 
   # the gate-level build takes about 25 minutes, so it is kept while its sources are unchanged
