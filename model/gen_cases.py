@@ -188,6 +188,20 @@ def merge_block(rng, repeat, count):
     return bytes(block)
 
 
+# each count after the third is one more than the sum of all counts two or more
+# places before it, so the code is the unlimited Huffman code and the heavy count
+# gets 9 bits beside the count of 1, which sets bit 6 of the level-8 threshold weight
+def chain_block(seed=41, heavy=64):
+    rng = random.Random(seed)
+    counts = [1, heavy, heavy]
+    while len(counts) < 10:
+        counts.append(1 + sum(counts[:-1]))
+    symbols = rng.sample(range(256), len(counts))
+    block = [symbol for symbol, count in zip(symbols, counts) for _ in range(count)]
+    rng.shuffle(block)
+    return bytes(block)
+
+
 def merge_cases():
     rng = random.Random(4004)
     cases = []
@@ -195,6 +209,9 @@ def merge_cases():
     # fibonacci chain under equal counts
     for repeat, count in ((2, 89), (3, 34), (7, 21), (15, 13), (31, 8)):
         cases.append((merge_block(rng, repeat, count), model.MODE_HUFFMAN))
+
+    # heavy leaf at level 8
+    cases.append((chain_block(), model.MODE_HUFFMAN))
     return cases
 
 
