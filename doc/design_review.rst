@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. A second
-review of the plan added the R2 rows, and a reading of the first signed-off
-layout (run 014) the R3 rows. Each row gives the failing case, its
+review of the plan added the R2 rows, a reading of the first signed-off
+layout (run 014) the R3 rows, a reading of release 1.0 the R4 rows, and the
+KEEP_ERRORS ECO of release 1.1 the ECO rows. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. The status of each test
 is kept in :doc:`verification`.
 
@@ -185,3 +186,60 @@ is kept in :doc:`verification`.
        skew.
      - The ``worst-paths`` step of ``make signoff``, held to the sign-off's
        worst slack within 1 ps.
+   * - R4-1
+     - moderate
+     - The claim that slice mutant 9 cannot change an output rested on the
+       Fibonacci bound of an unlimited code and a search. A legal block of
+       3,587 bytes with counts 1, 64, 64, 66, 130, 196, 326, 522, 848 and
+       1,370 gives a level-8 threshold weight of 64, and the mutant then
+       builds a code whose Kraft sum is 2,052/2,048.
+     - The claim is withdrawn. The block is added to the end of the
+       ``merge`` set, which sends every block to every slice.
+     - ``merge`` run; slice mutants in ``make signoff`` (run 019).
+   * - R4-2
+     - minor
+     - The README's picture showed the power grid: the M7 to M9 straps cover
+       the die and hide the slices, the spine and the stream crossing.
+     - The README opens on the routed engine drawn without supply nets and
+       without the layers above M7. The full picture stays in
+       ``doc/pictures``.
+     - ``make pictures-routed`` draws both.
+   * - ECO-1
+     - serious
+     - The new clock gate drove its 33 registers directly: 263.5 ps of clock
+       slew and setup -161.0 ps on the counter in the first ECO layout.
+     - One BUFx12f after the gate, as the tree gives every other gate of the
+       engine.
+     - ``clocks`` and ``slack`` of ``signoff/engine_eco.toml`` (run 018).
+   * - ECO-2
+     - serious
+     - Taps straight off release registers far from the counter loaded their
+       QN pins with long wires. ``u_axil_port.address_q[7]`` went from 0.9 to
+       16.4 fF and from 81.5 to 174.8 ps, and the read data path failed
+       setup by 84.2 ps.
+     - Each tap of a register outside the stage's window goes through a
+       BUFx2 placed beside the register (45 of 49 taps).
+     - ``make eco-paths``: every touched path, before and after (run 018).
+   * - ECO-3
+     - moderate
+     - The counter's increment, synthesized at the core period, was a
+       16-level OR chain of 740 ps, which reached 1,070 ps once placed in
+       the gaps between fill.
+     - The added logic is synthesized 350 ps inside the period (593 ps).
+     - Run 018: counter paths +91.5 ps at SS.
+   * - ECO-4
+     - moderate
+     - Repair in the ECO stage put a buffer on a release net of the read data
+       path, and could not mend hold at the SI pins of the new registers
+       while every release net was held (-21.2 ps).
+     - Repair may use the cells and nets of the change alone: nets that carry
+       a pin of a new cell are free, all other nets and every release cell
+       are held.
+     - ``frozen``: no release cell moved, removed or resized; ``slack``
+       hold at FF +17.1 ps (run 018).
+   * - ECO-5
+     - minor
+     - The read data registers lose 86.5 ps of setup at SS (132.7 to 46.2 ps)
+       to the AO21 stage that now enters their D pins.
+     - None. The paths stay above the engine's worst path (+47.8 ps).
+     - ``make eco-paths`` fails on any negative slack of a touched path.

@@ -257,7 +257,8 @@ Target                          Result
 ==============================  ===================================================
 
 ``make handoff`` writes the following files for each level (``LEVEL`` is
-``slice`` or ``engine``).
+``slice`` or ``engine``). The ECO engine of release 1.1 gets the same files
+for ``engine`` in ``engine_eco/``.
 
 ======================================  =================================================================
 File                                    Content
@@ -355,12 +356,33 @@ Manifest
 
 ``manifest.csv`` lists every file of the hand-off with its size in bytes, its
 SHA-256 and the run that made it: the final layout of its level, the sign-off
-run of its level, or the power files. Its header gives the commit, with the
+run of its level, or the power files. Its header says which folders hold
+release 1.0 and which the ECO engine of release 1.1. Its header gives the commit, with the
 count of tracked files that differed from it in the working tree, the date of
 each final database and sign-off run, the sign-off's verdict, the run name
 where one is given (``make handoff HANDOFF_RUN=NNN``), and whether both checks
 of the views passed. ``make handoff`` writes no manifest and fails when a view,
 the power table or an IR map is missing.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only counter ``KEEP_ERRORS`` at 0x044 (see
+:doc:`interface`, Malformed beats) by a functional ECO on the routed engine of
+release 1.0. The slices, the outline, every pin and the pin order are those of
+release 1.0, and no release cell moved, was removed or was resized. The ECO
+added 345 cells in the spine beside the register block: 278 cells of added
+logic, 45 tap buffers beside the registers that it reads, one clock buffer and
+21 hold buffers. The read data and response registers take the patched values
+on their D pins, and the 33 new scan flops joined the engine's own chains,
+which now hold 391 to 392 flops. 662 nets were rerouted.
+
+Integration sees the ECO engine as the release engine with one more register.
+Its views are in ``engine_eco/`` of the hand-off, named as the release
+engine's, and the manifest gives the release of each folder. The LEF is the
+same file as release 1.0's. Worst slack at SS moves from +48.2 to +47.8 ps,
+and hold at FF from +22.6 to +17.1 ps (run 018; the figures of the release
+run are in ``runs/``).
 
 Known weaknesses
 ----------------
@@ -370,7 +392,7 @@ Known weaknesses
   ends at an SRAM pin is an estimate, as are all SRAM power and the IR drop
   that rests on it.
 * Mutants that the bench does not catch are written down in
-  :doc:`verification`: engine 4, 5, 94 and 101 and slice 9, 18 and 96 as
+  :doc:`verification`: engine 4, 5, 94 and 101 and slice 18 and 96 as
   equivalent, and engine 93 and 107 and slice 27 as timing changes within
   every bound of the specification.
 * DRC runs on windows drawn from the die (564 of 2,816 at the engine), and

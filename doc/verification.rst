@@ -28,8 +28,10 @@ Set            Blocks  Bytes      Content
                                   text, repeats at distances 1 to 4, short and odd
                                   lengths, lanes sent raw, every forced coder
 ``short``      32      1,135      small blocks for the reset and back-pressure runs
-``merge``      5       1,310      Fibonacci counts 1 to 34 under 2 to 31 equal
-                                  counts, Huffman forced, codes of 9 to 10 bits
+``merge``      6       4,897      Fibonacci counts 1 to 34 under 2 to 31 equal
+                                  counts, and a chain of ten counts that gives a
+                                  count of 64 a 9-bit code, Huffman forced, codes
+                                  of 9 to 10 bits
 ``reader``     4       5,899      histograms 0, 43, 165 and 244 of the builder's
                                   random unit vectors (seed 7), Huffman forced
 =============  ======  =========  ===================================================
@@ -105,7 +107,7 @@ Run                 Result       Figures
 ``reset_core``      pass
 ``reset_axil``      pass
 ``registers``       pass
-``merge``           pass         72 frames, longest build 973 cycles
+``merge``           pass         80 frames, longest build 973 cycles
 ==================  ===========  ======================================================
 
 Unit benches
@@ -151,7 +153,10 @@ Check                             Target                                        
                                   of full-load standard-cell power              given as idle, a tightened limit
 ================================  ============================================  ==========================================
 
-The results of each run are in ``runs/``.
+Each own check that judges the engine runs on both engines, the release engine
+and the ECO engine of release 1.1, whose target adds ``-eco`` to the name
+(``make scan-shift-eco``) and reads the patched RTL, the ECO's final layout and
+its sign-off run. The results of each run are in ``runs/``.
 
 Coverage and mutants
 --------------------
@@ -159,21 +164,22 @@ Coverage and mutants
 The sign-off command measures coverage and draws mutants on the RTL, with the
 engine bench as the only bench. Both levels run all eleven runs. The figures
 below come from ``signoff run signoff/engine.toml --only
-design,bench,coverage,mutants -j 6`` and the same command with
+lock,design,bench,coverage,mutants -j 4`` and the same command with
 ``signoff/slice.toml``, on the RTL of commit ``f97ac10`` with the bench that
-adds the SRAM and cycle checks and the reader blocks. The whole sign-off runs
-of runs 016 and 017 (``runs/016-make-signoff.rst``,
-``runs/017-make-signoff.rst``) gave the same coverage and mutant figures at
-both levels. Bench time is the
-processor time of all runs that the bench check reports, which moves with the
-load on the machine.
+adds the SRAM and cycle checks, the reader blocks and the sixth block of the
+``merge`` set. The whole sign-off runs of runs 016 and 017
+(``runs/016-make-signoff.rst``, ``runs/017-make-signoff.rst``), which came
+before that block, gave the same coverage at both levels and the same mutant
+figures at the engine. At the slice they caught 27 of 30, because slice mutant
+9 survived. Bench time is the processor time of all runs that the bench check
+reports, which moves with the load on the machine.
 
 =========  ==============================  ==================================  ==========
 Level      Coverage                        Mutants caught                      Bench time
 =========  ==============================  ==================================  ==========
-slice      lines 100%, branches 99.9%      27 of 30 (90%), control 19 of 20    6.9 s
+slice      lines 100%, branches 99.9%      28 of 30 (93.3%), control 19 of 20  8.8 s
                                            (95%)
-engine     lines 99.8%, branches 99.6%     28 of 30 (93.3%), control 16 of 20  7.3 s
+engine     lines 99.8%, branches 99.6%     28 of 30 (93.3%), control 16 of 20  9.2 s
                                            (80%)
 =========  ==============================  ==================================  ==========
 
@@ -186,7 +192,7 @@ billion to ``merge``, and the SRAM reports add 1 to 9% to each other run. The
 slice's runs grew from 20.1 to 22.8 billion, of which 1.7 billion is the
 ``merge`` run that its configuration now runs as well.
 
-Four survivors of the earlier bench are now caught. The numbers are those of
+Five survivors of earlier benches are now caught. The numbers are those of
 the draw.
 
 ======  ======  =========================================================  ================================
@@ -199,11 +205,14 @@ engine  15      output buffers of slice 5 also read while a raw lane       SRAM 
                                                                            a raw frame
 engine  98      the level-8 leaf reader of slice 1 counts a run in         ``merge``: a reader block never
                 flight twice when a grant and a delivery meet              leaves slice 1
+slice   9       bit 6 of the level-8 threshold weight stuck at 0 in the    ``merge``: the sixth block gets a
+                builder's equality test                                    Kraft sum of 2,052/2,048 in every
+                                                                           slice
 slice   29      code-table read of lane 0 held high                        SRAM enables, ``idle``
 ======  ======  =========================================================  ================================
 
 The remaining survivors leave every frame, register and SRAM enable as the
-specification allows. Seven of them change nothing in any run, and no legal
+specification allows. Six of them change nothing in any run, and no legal
 input can make them differ.
 
 ======  ======  ==========================================================================================
@@ -220,11 +229,6 @@ engine  94      The comparison of entry 14 in the sorter of counts of 256 or mor
 engine  101     The activity flag of lane 0 in slice 1 is set at a start even for an empty segment.
                 A coded block has at least two bytes, so lane 0 never starts empty. Coverage shows
                 that the empty-segment branch of the lane start is never taken.
-slice   9       Bit 6 of the level-8 threshold weight stuck at 0 where the builder tests a count for
-                equality with it. A symbol at level 8 has a code of 9 bits or more. By the Fibonacci
-                bound a Huffman code gives that to a count of 64 or more only in a block of at
-                least 64 x 89 = 5,696 bytes, and a hill-climbing search from 300 histograms with
-                the model's limited code found no count above 39 at level 8.
 slice   18      The clock gate of the output register of input-buffer bank 1 is open in every cycle
                 after reset, not only after a read. The register then reloads the word that the SRAM
                 holds on its output since the last read, so its content never changes.
@@ -254,10 +258,50 @@ slice   27      The clock gate of lane 1's histogram is fed the inverted clock, 
 
 The ``merge`` set was added earlier for a package-merge comparison in slice 5
 that only a build ending on a tail load reaches while some code is 9 bits or
-longer. Each of its five blocks has nine Fibonacci counts under a group of
-equal counts, and the run sends each block eight times with every slice
+longer. Each of its first five blocks has nine Fibonacci counts under a group
+of equal counts, and the run sends each block eight times with every slice
 enabled, so that every slice builds every code. Adding the blocks to the
 ``short`` set instead changed the order in which ``backpressure`` deals blocks
 to slices and lost a code-table mutant in slice 3. The reader blocks therefore
 go into ``merge`` as well, which deals each block to every slice whatever the
-order.
+order. The sixth block sets bit 6 of the level-8 threshold weight, as slice
+mutant 9 needs and no other block of the case sets does, because its ten
+counts (1, 64, 64, 66, 130, 196, 326, 522, 848 and 1,370, each after the third
+one more than the sum of all counts two or more places before it) give a count
+of 64 a 9-bit code beside the count of 1.
+
+Release 1.1
+-----------
+
+The ``KEEP_ERRORS`` change is verified on the patched RTL, which ``make
+eco-sources`` builds from ``rtl/`` and ``tb/`` with ``eco/keep_errors/rtl.patch``
+and ``tb.patch``; the bench patch was written from :doc:`interface` apart from
+the RTL patch. The model turns beats into blocks by the Malformed beats rules
+and counts malformed beats, and its self-test covers every kind of malformed
+beat, every run of ones and about 2,150 other keep values. The ``keep`` case set
+holds 46 blocks in 1,624 beats, 1,146 of them malformed and 8 empty, over all
+four coders.
+
+The patched bench checks ``KEEP_ERRORS`` against its own count in every run
+that ends at rest, and its ``keep_errors`` run sends malformed beats of every
+kind and beats that carry no byte. It checks every frame against the model and
+the bench's decoder, reads the counter in mid-traffic, meets a count with
+``COUNT_CLEAR`` in the same cycle at two offsets, and applies the core reset in
+mid-count with a read in the first cycle after it. All twelve runs pass on the
+patched RTL (17.6 s in Verilator). On the release RTL the ``keep_errors`` and
+``registers`` runs fail on ``KEEP_ERRORS`` alone, while all 44 frames of the
+malformed blocks match, as :doc:`interface` says of release 1.0.
+
+The counter cannot reach 0xffffffff in a bench run, and a sign-off bench may
+not reach inside the design, so ``eco/keep_errors/wrap_tb.sv`` (``make
+eco-wrap``) presets the counter to 0xfffffffd and reads 0xfffffffe, 0xffffffff,
+0 and 1 across the wrap, then checks ``COUNT_CLEAR``. It failed on two doctored
+copies (another preset, and a clear that writes 0).
+
+The sign-off of ``signoff/engine_eco.toml`` runs coverage and mutants on the
+patched RTL: lines 99.83% and branches 99.63%, the same points unreached as at
+the release engine, and 28 of 30 mutants caught, control 16 of 20. The
+survivors are the release engine's equivalent and timing-only ones at shifted
+numbers (4, 5, 93, 94, 102 and 108). None of the 50 draws fell in the added
+logic, so it has no mutant evidence either way; the bench and the wrap bench
+are its tests.

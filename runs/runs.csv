@@ -34,3 +34,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,5e47f96,engine,final,48.2,0,22.6,11,0,3677.2,make signoff from a clean checkout; stream pins two to a strap gap with every wire fenced; SIGNOFF PASS 30; drc 564 windows no class beyond stock; lvs pass; IR 1.623% VDD 1.669% VSS; 374.0 mW (136.8 mW with SRAMs on the specification's basis); 582 of 582 stream nets within 288 ps (worst 241.1 ps); own checks 18 passed 0 failed
 017,5e47f96,slice,release,23.1,0,7.7,1,0,8112.9,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 30 (record 17 of 17)
 017,5e47f96,engine,release,48.2,0,22.6,11,0,3677.1,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 31 (record 18 of 18); drc 564 windows 2161 s
+018,a92401d,engine_eco,eco,47.8,0,17.1,13,0,3715.0,KEEP_ERRORS ECO on the routed release engine; signoff --only groups: frozen pass (345 cells added; 0 moved removed resized; 662 nets rerouted); equiv rtl slack electrical clocks routing gatesim bench coverage mutants (28 of 30 control 16 of 20) pass; lvs pass
