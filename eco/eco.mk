@@ -184,4 +184,4 @@ eco-abstract: eco-final
 	done
 
 # the ECO sign-off run and every twin, after the release steps and before the hand-off
-ECO_SIGNOFF_STEPS = signoff-engine-eco $(ECO_TWINS) eco-paths
+ECO_SIGNOFF_STEPS = signoff-engine-eco eco-wrap $(ECO_TWINS) eco-paths
