@@ -381,7 +381,7 @@ Integration sees the ECO engine as the release engine with one more register.
 Its views are in ``engine_eco/`` of the hand-off, named as the release
 engine's, and the manifest gives the release of each folder. The LEF is the
 same file as release 1.0's. Worst slack at SS moves from +48.2 to +47.8 ps,
-and hold at FF from +22.6 to +17.1 ps (run 018; the figures of the release
+and hold at FF from +22.6 to +17.1 ps (runs 018 and 019; the figures of the release
 run are in ``runs/``).
 
 Known weaknesses

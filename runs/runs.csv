@@ -35,3 +35,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,5e47f96,slice,release,23.1,0,7.7,1,0,8112.9,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 30 (record 17 of 17)
 017,5e47f96,engine,release,48.2,0,22.6,11,0,3677.1,release 1.0: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 31 (record 18 of 18); drc 564 windows 2161 s
 018,a92401d,engine_eco,eco,47.8,0,17.1,13,0,3715.0,KEEP_ERRORS ECO on the routed release engine; signoff --only groups: frozen pass (345 cells added; 0 moved removed resized; 662 nets rerouted); equiv rtl slack electrical clocks routing gatesim bench coverage mutants (28 of 30 control 16 of 20) pass; lvs pass
+019,f9d92f6,slice,final,23.1,0,7.7,1,0,8112.9,make signoff from a clean checkout; SIGNOFF PASS 28 (lock n/a: no locked limits beside the clone); mutants 28 of 30 control 19 of 20 with the merge set's new block
+019,f9d92f6,engine,final,48.2,0,22.6,11,0,3677.1,make signoff from a clean checkout; release 1.0 engine rebuilt unchanged; SIGNOFF PASS 29 (lock n/a); drc 564 windows; lvs pass; IR 1.669% VSS; 373.96 mW
+019,f9d92f6,engine_eco,final,47.8,0,17.1,13,0,3715.0,make signoff from a clean checkout; KEEP_ERRORS ECO on the rebuilt release engine; SIGNOFF PASS 31; frozen pass with 345 cells added 0 moved removed resized 662 nets rerouted; drc 564 windows; lvs pass; own checks 33 passed 0 failed
+019,f9d92f6,engine_eco,release,47.8,0,17.1,13,0,3715.0,release 1.1: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 32 (record 18 of 18); drc 564 windows 2565 s

@@ -15,6 +15,22 @@ engine,setup_slack_ns,0.048241
 engine,synth_cells,12344
 engine,timed_endpoints,25116
 engine,wire_length_um,647613
+engine_eco,bench_build_max_cycles,1164
+engine_eco,bench_cycles_per_block,397.22
+engine_eco,bench_slice_period_max_cycles,3214
+engine_eco,cell_area_um2,3714.97
+engine_eco,core_area_um2,28546.3
+engine_eco,die_area_um2,274259
+engine_eco,excepted_endpoints,267
+engine_eco,exceptions,6
+engine_eco,hold_slack_ns,0.017085
+engine_eco,max_delays_ns,0.943
+engine_eco,period_ns,0.943
+engine_eco,power_mw,373.966
+engine_eco,setup_slack_ns,0.047827
+engine_eco,synth_cells,12555
+engine_eco,timed_endpoints,25250
+engine_eco,wire_length_um,652503
 slice,bench_build_max_cycles,1164
 slice,bench_cycles_per_block,397.22
 slice,bench_slice_period_max_cycles,3214

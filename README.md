@@ -11,24 +11,61 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 1.0, commit `5e47f96`.** `make signoff` was run from a
-clean checkout of that commit (run 017 in `runs/`, 1 h 23 min): the whole
-sign-off run of each level ended in `SIGNOFF PASS` (slice 29 checks, engine
-30, with DRC over 564 windows of the engine, LVS and the frozen outlines as
-goals among them), and all 18 steps, the project's own checks among them,
-passed. `signoff run signoff/LEVEL.toml --release` then passed at both
-levels in the same clone (slice 30 checks, engine 31, each with the record
-check against `runs/signoff.csv`). `signoff/pending` is empty.
+**Status: release 1.1, commit `f9d92f6`.** Release 1.1 adds the
+read-only counter `KEEP_ERRORS` (0x044), which counts literal beats with a
+malformed `s_lit_tkeep`, by a functional ECO on the routed engine of release
+1.0 (commit `5e47f96`); the slices are unchanged. `make signoff` was run from
+a clean checkout of `f9d92f6` (run 019 in `runs/`): it rebuilt release 1.0
+and signed off its slice and engine unchanged, ran the ECO stage on the
+rebuilt release database and signed off the ECO engine, with every project
+check on both engines. `signoff run signoff/engine_eco.toml --release` then
+passed in the same clone. `signoff/pending` is empty.
+The run took 2 h 41 min and ended 33 passed, 0 failed: slice SIGNOFF PASS
+(28 checks), engine SIGNOFF PASS (29), ECO engine SIGNOFF PASS (31, with the
+frozen check and its goals, DRC over 564 windows and LVS), and every own check
+on both engines. The release run of the ECO engine gave SIGNOFF PASS with 32
+checks (record 18 of 18). The release levels' runs found no locked limits
+beside the clone and gave the lock check as not applicable; `signoff lock`
+passed in the repository.
 
-Closed since run 014: the `axil_clk` tree tracks the core tree at every
-corner; all 582 stream port nets stay within 288 ps of slew at SS; the bench
-checks the SRAM enable rules and cycle bounds; the size is given by unit;
-the worst paths of every level, mode and corner are recorded; and `make
-handoff` writes per-corner SDC, pin order, power by workload, IR maps and a
-manifest. Open: the SRAM macros have typical-only timing views and their
-power is an estimate, so every figure marked (est.) below rests on them;
-the mutants that the bench does not catch are written down in
-`doc/verification.rst`; DRC runs on a draw of windows.
+Release 1.0 (run 017) closed the `axil_clk` balance, the stream slew, the
+bench's SRAM enable and cycle checks, the size by unit, the worst paths and
+the hand-off. Open: the SRAM macros have typical-only timing views and their
+power is an estimate, so every figure marked (est.) below rests on them; the
+mutants that the bench does not catch are written down in
+`doc/verification.rst`; DRC runs on a draw of windows; and no mutant of the
+sign-off's draw fell in the ECO's added logic, which the bench and a wrap
+bench test.
+
+## Release 1.1: the KEEP_ERRORS ECO
+
+The RTL change is `eco/keep_errors/rtl.patch` and the bench change
+`eco/keep_errors/tb.patch`; make applies both to a copy under `build/eco`,
+never to `rtl/` or `tb/`, so `make` still rebuilds release 1.0. The layout
+stage `eco/keep_errors/layout.tcl` adds the separately synthesized logic to
+the routed release database in the spine beside the register block, taps the
+release registers it reads through buffers placed beside them, moves the D
+pins of the read data and response registers onto the patched values (no
+release cell is replaced), clocks the 33 new flops from a core leaf behind a
+new clock gate and one clock buffer, stitches them into the shortest engine
+chains, and routes and repairs the change alone before the flow streams the
+GDS. `signoff/engine_eco.toml` holds the frozen check on the release database
+and the ECO's own goals, set before its first layout.
+
+| Figure | Goal | Release 1.0 | Release 1.1 (ECO) |
+|---|---|---|---|
+| Cells added | at most 400 | | 345 |
+| Cells moved, removed, resized | 0 | | 0, 0, 0 |
+| Nets rerouted | at most 1,500 | | 662 |
+| Setup, func SS / TT / FF | no negative slack | +48.2 / +166.5 / +234.3 ps | +47.8 / +166.7 / +234.4 ps |
+| Hold, func SS / TT / FF | no negative slack | +42.9 / +33.2 / +22.6 ps | +42.8 / +27.7 / +17.1 ps |
+| Read data registers, setup SS | | +132.7 ps | +46.2 ps |
+| Engine scan chains | 360 to 400 flops, within 10% | 389 to 390 | 391 to 392 |
+| Clock gating | at least 92% of flops | 94.61% | 94.65% |
+| Cell area | | 3,677.2 um2 | 3,715.0 um2 |
+
+The paths that the change touches, before and after, are in
+`runs/018-eco-layout.rst` and `runs/019-make-signoff.rst` (`make eco-paths`).
 
 ## RTL freeze
 
@@ -44,36 +81,38 @@ The outlines are frozen with it.
 ## Targets and results
 
 Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties, from run
-017 (`make signoff` at commit `5e47f96`), unless a row names another source.
+019 (`make signoff` at commit `f9d92f6`), which gave release 1.0's levels the
+figures of run 017 again, unless a row names another source. Where the ECO
+engine of release 1.1 differs, its figure follows the release engine's.
 Throughput comes from the bench on the RTL. Figures marked (est.) rest on the
 SRAMs' typical-only timing views or on an SRAM power estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (est. at SRAM pins) | run 017 |
-| Core clock, engine | 943 ps | setup +48.2 ps, hold +22.6 ps, every mode and corner (the slices' views carry the SRAM estimates) | run 017 |
-| Flat timing across the hierarchy | no negative slack | func: setup +22.63 ps, hold +9.80 ps; shift: setup +4,874.07 ps, hold +9.80 ps (SS and FF; the worst setup and hold inside a slice) | `scripts/flat_timing.sh`, run 017 |
-| `core_clk` and `axil_clk` balance | within 20 ps at the engine's registers | -11.6, -9.2, -6.8 ps at SS, TT, FF | `make clock-balance`, run 017 |
-| Stream slew | 320 ps at cell pins; 288 ps own target | 263.1 ps at cell pins; 582 of 582 nets within 288 ps (worst 241.1 ps at `s_lit_tdata[200]`) | run 017, `make stream-nets` |
+| Core clock, slice | 943 ps | setup +23.1 ps, hold +7.7 ps, every mode and corner (est. at SRAM pins) | run 019 |
+| Core clock, engine | 943 ps | setup +48.2 ps, hold +22.6 ps, every mode and corner (the slices' views carry the SRAM estimates); ECO engine +47.8 ps and +17.1 ps | run 019 |
+| Flat timing across the hierarchy | no negative slack | func: setup +22.63 ps, hold +9.80 ps; shift: setup +4,874.07 ps, hold +9.80 ps (SS and FF; the worst setup and hold inside a slice); ECO engine the same but shift setup +4,873.86 ps | `scripts/flat_timing.sh`, run 019 |
+| `core_clk` and `axil_clk` balance | within 20 ps at the engine's registers | -11.6, -9.2, -6.8 ps at SS, TT, FF; ECO engine -12.0, -9.4, -7.0 ps | `make clock-balance`, run 019 |
+| Stream slew | 320 ps at cell pins; 288 ps own target | 263.1 ps at cell pins; 582 of 582 nets within 288 ps (worst 241.1 ps at `s_lit_tdata[200]`), both engines | run 019, `make stream-nets` |
 | Throughput | at most 512 cycles per block | 397.22 | bench `workload` |
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
-| Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS (est.) | run 017 |
-| Static IR drop, engine share | 1.8% at full load | 1.623% VDD, 1.669% VSS (est.) | run 017 |
+| Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS (est.) | run 019 |
+| Static IR drop, engine share | 1.8% at full load | 1.623% VDD, 1.669% VSS (est.); ECO engine 1.669% VSS | run 019 |
 | Power, full load, engine | | 136.8 mW with the SRAMs on the specification's basis, 422.2 mW with them on Liberty (est.); the sign-off gives 374.0 mW, each slice at its own run's 45.71 mW | `doc/power_table.rst`, run 017 |
-| Idle and two-slice power | 15% and 38% of full-load cell power | 3.29% and 27.27% (2.94 and 24.37 of 89.38 mW) | `scripts/power_ratios.sh`, run 017 |
+| Idle and two-slice power | 15% and 38% of full-load cell power | 3.29% and 27.27% (2.94 and 24.37 of 89.38 mW); ECO engine the same shares of 89.39 mW | `scripts/power_ratios.sh`, run 019 |
 | SRAM enables in an idle slice | none | none in 229 checks, and none in the bench's idle runs | `scripts/sram_idle.sh` and bench, run 017 |
 | Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py`, run 017 |
 | Channels between slices | at most 10 um | 5.18 to 5.62 um | `scripts/check_floorplan.py`, run 017 |
 | Outline | frozen at RTL freeze | slice 28,576 um2, engine 274,259 um2 (goals pass) | run 017 |
-| Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390 | `scripts/scan_shift.sh`, run 017 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.61% | `scripts/netlist_shares.py`, run 017 |
-| SLVT share | at most 25% | slice 3.18%, engine 3.56% | `scripts/netlist_shares.py`, run 017 |
-| DRC | no class beyond a stock block's | none at either level (slice 61 windows, engine 564) | run 017 |
-| LVS | pass | pass at both levels | run 017 |
-| Coverage | lines and branches at least 90% | slice 100% and 99.9%; engine 99.8% and 99.6% | run 017 |
-| Mutants | at least 85%, control 70% | slice 27 of 30 (control 19 of 20); engine 28 of 30 (control 16 of 20) | run 017 |
+| Scan chains | 360 to 400 flops, within 10% | 30 x 382-383 per slice; engine 253 chains of 382 to 390; ECO engine 382 to 392 | `scripts/scan_shift.sh`, run 019 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.61%, ECO engine 94.65% | `scripts/netlist_shares.py`, run 019 |
+| SLVT share | at most 25% | slice 3.18%, engine 3.56%, ECO engine 3.54% | `scripts/netlist_shares.py`, run 019 |
+| DRC | no class beyond a stock block's | none at either level or on the ECO engine (slice 61 windows, engines 564) | run 019 |
+| LVS | pass | pass at both levels and on the ECO engine | run 019 |
+| Coverage | lines and branches at least 90% | slice 100% and 99.9%; engine and ECO engine 99.8% and 99.6% | run 019 |
+| Mutants | at least 85%, control 70% | slice 28 of 30 (control 19 of 20); engine and ECO engine 28 of 30 (control 16 of 20) | run 019 |
 | Cells | about 27,000 per slice, 14,000 at the top | 41,990 per slice and 12,344 at the top; see the plan's size by unit | run 017 |
-| CI | about 20 minutes | 745 s in a clean clone of `2fcf5a4` with an empty HOME (1,210 s beside a `make signoff`; 913 and 988 s in earlier clones) | CI dry runs |
+| CI | about 20 minutes | 1,235 s in a clean clone of `bfed569` with an empty HOME, with both engines' mutants, beside a DRC run (745 s for release 1.0's steps alone at `2fcf5a4`) | CI dry runs |
 
 Power at TT for each workload, with the SRAMs on the specification's basis
 (1.5 mW per 256x64 SRAM and 0.8 mW per 64x64 register file at one access a
@@ -106,24 +145,30 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, places the slice (through detailed placement, which the pin keep-out
-check needs), proves the globally placed netlist equal to the RTL, runs
-`signoff run --early` at both levels and checks the floorplan and scan
-targets. The engine's mutants take most of the time, so the other steps run
-beside them on half the threads (`scripts/ci.sh`). Other targets: `make bench`
-(every bench run), `make model-check`, `make synth-slice synth-engine`,
-`make place-engine`, `make handoff` and `make signoff`, which takes both
-levels from a clean checkout to GDS, runs the whole sign-off at each and then
-the project's own checks, power table, IR maps and hand-off, outside CI. With
-`THREADS=14` it took 1 h 23 min (run 017), 30 minutes of it in the
-engine's DRC.
+levels and on the ECO engine's configuration (the patched RTL and bench),
+places the slice (through detailed placement, which the pin keep-out check
+needs), proves the globally placed netlist equal to the RTL, runs `signoff
+run --early` at both levels and on the patched synthesized netlist, and checks
+the floorplan and scan targets. The two engines' mutants take most of the
+time, so they run side by side and the other steps beside them on half the
+threads (`scripts/ci.sh`); CI keeps both mutant sets. A clean-clone dry run
+of `bfed569` with an empty HOME took 1,235 s (9 passed), beside a DRC run.
+Other targets: `make bench` (every bench run), `make eco-bench` (every run on
+the patched RTL), `make eco-wrap`, `make model-check`, `make synth-slice
+synth-engine`, `make place-engine`, `make eco-final` (the ECO engine to GDS),
+`make handoff` and `make signoff`, which takes both levels and the ECO engine
+from a clean checkout to GDS, runs the whole sign-off at each and then the
+project's own checks on both engines, the power table, IR maps and hand-off,
+outside CI. With `THREADS=14` it took 2 h 41 min (run 019), about an hour of it in
+the two engines' DRC.
 
-`make handoff` writes into `build/handoff`, for each level, the GDS, LEF,
-Liberty at three corners, netlist, SPEF at three corners, SDC for each mode
-and corner that an outside timer reads alone, the pin order and the scan
-chain map, and for both levels the power table and the IR maps, with a
-manifest of sizes, SHA-256 and the runs behind them. See
-`doc/integration.rst`.
+`make handoff` writes into `build/handoff`, for each level and for the ECO
+engine of release 1.1 (in `engine_eco/`), the GDS, LEF, Liberty at three
+corners, netlist, SPEF at three corners, SDC for each mode and corner that an
+outside timer reads alone, the pin order and the scan chain map, and for both
+levels the power table and the IR maps, with a manifest of sizes, SHA-256 and
+the runs behind them that says which files are release 1.0 and which release
+1.1. See `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -139,5 +184,6 @@ manifest of sizes, SHA-256 and the runs behind them. See
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | the ECOs: RTL and bench patches, added logic, layout stage and checks |
 | `doc/` | plan, interface, coding rules, design review, verification, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
