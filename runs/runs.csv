@@ -39,3 +39,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,f9d92f6,engine,final,48.2,0,22.6,11,0,3677.1,make signoff from a clean checkout; release 1.0 engine rebuilt unchanged; SIGNOFF PASS 29 (lock n/a); drc 564 windows; lvs pass; IR 1.669% VSS; 373.96 mW
 019,f9d92f6,engine_eco,final,47.8,0,17.1,13,0,3715.0,make signoff from a clean checkout; KEEP_ERRORS ECO on the rebuilt release engine; SIGNOFF PASS 31; frozen pass with 345 cells added 0 moved removed resized 662 nets rerouted; drc 564 windows; lvs pass; own checks 33 passed 0 failed
 019,f9d92f6,engine_eco,release,47.8,0,17.1,13,0,3715.0,release 1.1: signoff run --release after make signoff in the same clean clone; SIGNOFF PASS 32 (record 18 of 18); drc 564 windows 2565 s
+020,d51fba0,slice,final,23.1,0,7.7,1,0,8112.9,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 29 with the lock check passed; figures equal to run 019
+020,d51fba0,engine,final,48.2,0,22.6,11,0,3677.1,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 30 with the lock check passed; figures equal to run 019
+020,d51fba0,engine_eco,final,47.8,0,17.1,13,0,3715.0,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 31 with lock passed; frozen 345 added 0 moved 662 rerouted; own checks 33 passed 0 failed in 8789 s

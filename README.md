@@ -24,9 +24,13 @@ The run took 2 h 41 min and ended 33 passed, 0 failed: slice SIGNOFF PASS
 (28 checks), engine SIGNOFF PASS (29), ECO engine SIGNOFF PASS (31, with the
 frozen check and its goals, DRC over 564 windows and LVS), and every own check
 on both engines. The release run of the ECO engine gave SIGNOFF PASS with 32
-checks (record 18 of 18). The release levels' runs found no locked limits
+checks (record 18 of 18). In run 019 the release levels' runs found no locked limits
 beside the clone and gave the lock check as not applicable; `signoff lock`
-passed in the repository.
+passed in the repository. Run 020 repeated `make signoff` from a clean
+checkout of `d51fba0` on a new host with the locked limits beside it: 33
+passed, 0 failed in 8,789 s, the lock check passed at all three levels, and
+the figures it gave (slack, power, cell area, frozen counts, mutant scores,
+own-check counts) equal run 019's (`runs/020-make-signoff.rst`).
 
 Release 1.0 (run 017) closed the `axil_clk` balance, the stream slew, the
 bench's SRAM enable and cycle checks, the size by unit, the worst paths and
