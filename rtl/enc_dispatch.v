@@ -24,7 +24,8 @@ module enc_dispatch (
   output         block_in,
   output [5:0]   bytes_in,
   output         literal_open,
-  output         dispatch_empty
+  output         dispatch_empty,
+  output         keep_error
 );
 
   // cycles from the target choice to the first word, so that the slice
@@ -436,6 +437,11 @@ module enc_dispatch (
     end
   end
 
+  // a beat with bytes whose keep is not all ones, or on the last beat not a run from bit 0
+  wire keep_full = &beat_keep_q;
+  wire keep_hole = |(beat_keep_q[31:1] & ~beat_keep_q[30:0]);
+  wire keep_malformed = beat_last_q ? keep_hole : (!keep_full && !beat_empty);
+
   assign s_lit_tready = tready_q;
   assign bus_valid = bus_valid_q;
   assign bus_data = bus_data_q;
@@ -450,6 +456,7 @@ module enc_dispatch (
   assign block_in = block_in_q;
   assign bytes_in = bytes_in_q;
   assign literal_open = open;
+  assign keep_error = beat_valid_q && keep_malformed;
   assign dispatch_empty = !beat_valid_q && (beats_q == 7'd0) && (queue_count_q == 2'd0) && !pending_q && !active_q && !word_valid_q && (bus_valid_q == 8'd0) && (deal_count_q == 5'd0);
 
 endmodule

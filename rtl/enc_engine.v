@@ -128,6 +128,7 @@ module enc_engine #(
   wire [5:0]  bytes_in;
   wire        frame_out;
   wire [1:0]  words_out;
+  wire        keep_error;
 
   enc_regs #(
     .LANES (LANES)
@@ -154,6 +155,7 @@ module enc_engine #(
     .bytes_in     (bytes_in),
     .frame_out    (frame_out),
     .words_out    (words_out),
+    .keep_error   (keep_error),
     .coder_valid  (slice_coder_valid),
     .coder        (slice_coder),
     .build        (slice_build)
@@ -196,7 +198,8 @@ module enc_engine #(
     .block_in        (block_in),
     .bytes_in        (bytes_in),
     .literal_open    (literal_open),
-    .dispatch_empty  (dispatch_empty)
+    .dispatch_empty  (dispatch_empty),
+    .keep_error      (keep_error)
   );
 
   enc_merge u_merge (

@@ -23,6 +23,7 @@ module enc_regs #(
   input  [5:0]  bytes_in,
   input         frame_out,
   input  [1:0]  words_out,
+  input         keep_error,
   input  [7:0]  coder_valid,
   input  [15:0] coder,
   input  [95:0] build
@@ -48,6 +49,7 @@ module enc_regs #(
   localparam [9:0] ADDRESS_FRAMES_RANS = 10'h00e;
   localparam [9:0] ADDRESS_FRAMES_SINGLE = 10'h00f;
   localparam [9:0] ADDRESS_BUILD_MAX = 10'h010;
+  localparam [9:0] ADDRESS_KEEP_ERRORS = 10'h011;
 
   reg        seen_q;
   reg        clear_q;
@@ -65,6 +67,8 @@ module enc_regs #(
   reg [31:0] frames_rans_q;
   reg [31:0] frames_single_q;
   reg [11:0] build_max_q;
+  reg        keep_error_q;
+  reg [31:0] keep_errors_q;
 
   reg        report_q;
   reg [3:0]  raw_count_q;
@@ -132,6 +136,7 @@ module enc_regs #(
       ADDRESS_FRAMES_RANS:    read_value = frames_rans_q;
       ADDRESS_FRAMES_SINGLE:  read_value = frames_single_q;
       ADDRESS_BUILD_MAX:      read_value = {20'd0, build_max_q};
+      ADDRESS_KEEP_ERRORS:    read_value = keep_errors_q;
       default:                read_mapped = 1'b0;
     endcase
   end
@@ -281,6 +286,31 @@ module enc_regs #(
       build_max_q <= 12'd0;
     else if (build_half_valid_q && (build_longest > build_max_q))
       build_max_q <= build_longest;
+  end
+
+  // malformed literal beats, registered like the byte count so that both meet a clear in the same cycle
+  wire keep_clk;
+  wire keep_enable = !rst_n || clear_q || keep_error || keep_error_q;
+
+  enc_clock_gate u_keep_gate (
+    .clk     (clk),
+    .enable  (keep_enable),
+    .scan_en (scan_en),
+    .gclk    (keep_clk)
+  );
+
+  always @(posedge keep_clk) begin
+    if (!rst_n)
+      keep_error_q <= 1'b0;
+    else
+      keep_error_q <= keep_error;
+  end
+
+  always @(posedge keep_clk) begin
+    if (!rst_n || clear_q)
+      keep_errors_q <= 32'd0;
+    else if (keep_error_q)
+      keep_errors_q <= keep_errors_q + 32'd1;
   end
 
   assign ack_toggle = seen_q;

@@ -79,3 +79,7 @@ max = 512
 [[goal]]
 figure = "die_area_um2"
 max = 274260.0
+
+[[goal]]
+figure = "power_mw"
+max = 243.0

@@ -39,3 +39,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 28576.0
+
+[[goal]]
+figure = "power_mw"
+max = 29.3
