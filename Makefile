@@ -33,8 +33,8 @@ include eco/eco.mk
 include eco/paths.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
-	place-slice place-slice-global place-engine early early-slice early-engine early-engine-eco check-floorplan ci \
-	signoff signoff-design-slice signoff-design-engine signoff-design-engine-eco FORCE
+	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan keep-errors-wrap ci \
+	signoff signoff-design-slice signoff-design-engine FORCE
 
 all: synth-slice synth-engine
 
@@ -76,6 +76,24 @@ build/bench/inputs.sum: FORCE
 	$(call stamp,$(ENGINE_RTL) $(MODELS) $(BENCH_FILES) $(wildcard tests/cases/*.hex) designs/engine.json scripts/run_bench.py)
 build/bench/pass: build/bench/inputs.sum
 	$(PYTHON) scripts/run_bench.py designs/engine.json --out build/bench --models $(MODELS) --threads $(THREADS)
+	touch $@
+
+# KEEP_ERRORS across its wrap, on a bench of its own that presets the counter through the hierarchy,
+# which a run of the engine bench may not do; it passes when its last line is BENCH PASS
+KEEP_ERRORS_WRAP = build/checks/keep_errors_wrap
+KEEP_ERRORS_WRAP_BENCH = tb/checks/enc_keep_errors_wrap_tb.sv
+keep-errors-wrap: $(KEEP_ERRORS_WRAP)/pass
+$(KEEP_ERRORS_WRAP)/inputs.sum: FORCE
+	$(call stamp,$(ENGINE_RTL) $(MODELS) $(KEEP_ERRORS_WRAP_BENCH))
+$(KEEP_ERRORS_WRAP)/pass: $(KEEP_ERRORS_WRAP)/inputs.sum
+	rm -rf $@ $(KEEP_ERRORS_WRAP)/obj
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module enc_keep_errors_wrap_tb -j $(THREADS) \
+		--Mdir $(KEEP_ERRORS_WRAP)/obj -o bench $(ENGINE_RTL) $(MODELS) $(KEEP_ERRORS_WRAP_BENCH) \
+		> $(KEEP_ERRORS_WRAP)/build.log 2>&1 || { tail -20 $(KEEP_ERRORS_WRAP)/build.log; exit 1; }
+	$(KEEP_ERRORS_WRAP)/obj/bench +period_ns=0.943 > $(KEEP_ERRORS_WRAP)/run.log 2>&1; status=$$?; \
+		grep -v '^- ' $(KEEP_ERRORS_WRAP)/run.log | grep . | tail -1 | grep -qx 'BENCH PASS' && [ $$status = 0 ] \
+		|| { cat $(KEEP_ERRORS_WRAP)/run.log; exit 1; }
+	grep -v '^- ' $(KEEP_ERRORS_WRAP)/run.log | grep . | tail -1
 	touch $@
 
 # synthesis
@@ -124,32 +142,25 @@ early-slice:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_EARLY_DEF) --out build/signoff_early/slice -j $(THREADS)
 early-engine: $(ENGINE_NETLIST)
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_NETLIST) --out build/signoff_early/engine -j $(THREADS)
-early-engine-eco: $(ECO_NETLIST)
-	$(SIGNOFF) run signoff/engine_eco.toml --early $(ECO_NETLIST) --out build/signoff_early/engine_eco -j $(THREADS)
 
 # sources and bench as sign-off sees them
 signoff-design-slice:
 	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/slice -j $(THREADS)
 signoff-design-engine:
 	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine -j $(THREADS)
-signoff-design-engine-eco: eco-sources
-	$(SIGNOFF) run signoff/engine_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_design/engine_eco \
-		-j $(THREADS)
 
-# the two engines' mutants take most of the time, so they run side by side and the other steps beside
-# them on half the threads; the patched sources are made first, because two lanes read them
+# the engine's mutants take most of the time, so the other steps run beside them on half the threads
 CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-ci: eco-sources
-	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(THREADS) signoff-design-engine-eco \
-		-- THREADS=$(CI_SIDE_THREADS) signoff-design-slice place-slice equivalence-slice-placed early-slice early-engine \
-		early-engine-eco check-floorplan
+ci:
+	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(CI_SIDE_THREADS) signoff-design-slice \
+		keep-errors-wrap place-slice equivalence-slice-placed early-slice early-engine check-floorplan
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides. The hand-off
-# comes last, because it also takes the ECO engine's views from the ECO's sign-off run
+# comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle netlist-shares scan-shift flat-timing worst-paths power-ratios power-table \
-	pictures-routed $(ECO_SIGNOFF_STEPS) handoff
+	stream-nets four-state sram-idle keep-errors-wrap netlist-shares scan-shift flat-timing worst-paths power-ratios \
+	power-table pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@sh scripts/ci.sh $(SIGNOFF_STEPS)

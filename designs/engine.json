@@ -90,7 +90,8 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=registers",
-      "+test=merge"
+      "+test=merge",
+      "+test=keep_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -257,8 +257,8 @@ Target                          Result
 ==============================  ===================================================
 
 ``make handoff`` writes the following files for each level (``LEVEL`` is
-``slice`` or ``engine``). The ECO engine of release 1.1 gets the same files
-for ``engine`` in ``engine_eco/``.
+``slice`` or ``engine``). Release 1.1's hand-off also gave the ECO engine the
+same files for ``engine`` in ``engine_eco/`` (commit ``f9d92f6``).
 
 ======================================  =================================================================
 File                                    Content
@@ -356,13 +356,13 @@ Manifest
 
 ``manifest.csv`` lists every file of the hand-off with its size in bytes, its
 SHA-256 and the run that made it: the final layout of its level, the sign-off
-run of its level, or the power files. Its header says which folders hold
-release 1.0 and which the ECO engine of release 1.1. Its header gives the commit, with the
-count of tracked files that differed from it in the working tree, the date of
-each final database and sign-off run, the sign-off's verdict, the run name
-where one is given (``make handoff HANDOFF_RUN=NNN``), and whether both checks
-of the views passed. ``make handoff`` writes no manifest and fails when a view,
-the power table or an IR map is missing.
+run of its level, or the power files. In release 1.1 its header also said which
+folders held release 1.0 and which the ECO engine. Its header gives the commit,
+with the count of tracked files that differed from it in the working tree, the
+date of each final database and sign-off run, the sign-off's verdict, the run
+name where one is given (``make handoff HANDOFF_RUN=NNN``), and whether both
+checks of the views passed. ``make handoff`` writes no manifest and fails when
+a view, the power table or an IR map is missing.
 
 Release 1.1
 -----------
@@ -375,14 +375,17 @@ added 345 cells in the spine beside the register block: 278 cells of added
 logic, 45 tap buffers beside the registers that it reads, one clock buffer and
 21 hold buffers. The read data and response registers take the patched values
 on their D pins, and the 33 new scan flops joined the engine's own chains,
-which now hold 391 to 392 flops. 662 nets were rerouted.
+which then held 391 to 392 flops. 662 nets were rerouted.
 
-Integration sees the ECO engine as the release engine with one more register.
-Its views are in ``engine_eco/`` of the hand-off, named as the release
-engine's, and the manifest gives the release of each folder. The LEF is the
-same file as release 1.0's. Worst slack at SS moves from +48.2 to +47.8 ps,
-and hold at FF from +22.6 to +17.1 ps (runs 018 and 019; the figures of the release
-run are in ``runs/``).
+Integration saw the ECO engine as the release engine with one more register.
+Its views were in ``engine_eco/`` of release 1.1's hand-off (commit
+``f9d92f6``), named as the release engine's, and the manifest gave the release
+of each folder. The LEF was the same file as release 1.0's. Worst slack at SS
+moved from +48.2 to +47.8 ps, and hold at FF from +22.6 to +17.1 ps (runs 018
+and 019; the figures of the release run are in ``runs/``).
+
+Release 2.0 has ``KEEP_ERRORS`` in its RTL and lays the engine out again from
+synthesis, so its hand-off holds one engine, in ``engine/``.
 
 Known weaknesses
 ----------------

@@ -41,7 +41,7 @@ Engine bench
 
 ``tb/enc_engine_tb.sv`` decodes every frame with its own decoder, compares it
 with the model's frame word for word, and checks block order, the dispatch
-rule, the stream protocols and every AXI4-Lite response. Its eleven runs are
+rule, the stream protocols and every AXI4-Lite response. Its twelve runs are
 listed in ``tb/README.rst``. Its checks were each seen to fail on a
 behavioural engine with 30 injected faults while the bench was written, and
 the ``one_slice`` run hangs on a dispatcher copy with one slot credit too
@@ -151,19 +151,24 @@ Check                             Target                                        
                                                                                 a timer that found no slice endpoint
 ``scripts/power_ratios.sh``       idle at most 15%, two slices at most 38%      a missing activity file, full-load activity
                                   of full-load standard-cell power              given as idle, a tightened limit
+``make keep-errors-wrap``         ``KEEP_ERRORS`` wraps to 0 and clears         another preset, a clear that writes 0, a
+                                                                                wrong expected value after the clear
 ================================  ============================================  ==========================================
 
-Each own check that judges the engine runs on both engines, the release engine
-and the ECO engine of release 1.1, whose target adds ``-eco`` to the name
-(``make scan-shift-eco``) and reads the patched RTL, the ECO's final layout and
-its sign-off run. The results of each run are in ``runs/``.
+In release 1.1 each own check that judged the engine ran on both engines, the
+release engine and the ECO engine, whose target added ``-eco`` to the name
+(``make scan-shift-eco``) and read the patched RTL, the ECO's final layout and
+its sign-off run (``eco/eco.mk`` at commit ``f9d92f6``). The results of each
+run are in ``runs/``.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants on the RTL, with the
-engine bench as the only bench. Both levels run all eleven runs. The figures
-below come from ``signoff run signoff/engine.toml --only
+engine bench as the only bench. Both levels run every run of the bench,
+twelve since release 2.0 added ``keep_errors`` to both levels' descriptions;
+the figures below are of the eleven runs before it. They come from
+``signoff run signoff/engine.toml --only
 lock,design,bench,coverage,mutants -j 4`` and the same command with
 ``signoff/slice.toml``, on the RTL of commit ``f97ac10`` with the bench that
 adds the SRAM and cycle checks, the reader blocks and the sixth block of the
@@ -273,35 +278,42 @@ of 64 a 9-bit code beside the count of 1.
 Release 1.1
 -----------
 
-The ``KEEP_ERRORS`` change is verified on the patched RTL, which ``make
-eco-sources`` builds from ``rtl/`` and ``tb/`` with ``eco/keep_errors/rtl.patch``
-and ``tb.patch``; the bench patch was written from :doc:`interface` apart from
-the RTL patch. The model turns beats into blocks by the Malformed beats rules
-and counts malformed beats, and its self-test covers every kind of malformed
-beat, every run of ones and about 2,150 other keep values. The ``keep`` case set
-holds 46 blocks in 1,624 beats, 1,146 of them malformed and 8 empty, over all
-four coders.
+Release 1.1 (commit ``f9d92f6``) verified the ``KEEP_ERRORS`` change on the
+patched RTL, which ``make eco-sources`` built from ``rtl/`` and ``tb/`` with
+``eco/keep_errors/rtl.patch`` and ``tb.patch``; the bench patch was written
+from :doc:`interface` apart from the RTL patch. The model turns beats into
+blocks by the Malformed beats rules and counts malformed beats, and its
+self-test covers every kind of malformed beat, every run of ones and about
+2,150 other keep values. The ``keep`` case set holds 46 blocks in 1,624 beats,
+1,146 of them malformed and 8 empty, over all four coders.
 
-The patched bench checks ``KEEP_ERRORS`` against its own count in every run
+The patched bench checked ``KEEP_ERRORS`` against its own count in every run
 that ends at rest, and its ``keep_errors`` run sends malformed beats of every
 kind and beats that carry no byte. It checks every frame against the model and
 the bench's decoder, reads the counter in mid-traffic, meets a count with
 ``COUNT_CLEAR`` in the same cycle at two offsets, and applies the core reset in
-mid-count with a read in the first cycle after it. All twelve runs pass on the
-patched RTL (17.6 s in Verilator). On the release RTL the ``keep_errors`` and
-``registers`` runs fail on ``KEEP_ERRORS`` alone, while all 44 frames of the
-malformed blocks match, as :doc:`interface` says of release 1.0.
+mid-count with a read in the first cycle after it. All twelve runs passed on
+the patched RTL (17.6 s in Verilator). On the release RTL the ``keep_errors``
+and ``registers`` runs failed on ``KEEP_ERRORS`` alone, while all 44 frames of
+the malformed blocks matched, as :doc:`interface` says of release 1.0.
 
 The counter cannot reach 0xffffffff in a bench run, and a sign-off bench may
-not reach inside the design, so ``eco/keep_errors/wrap_tb.sv`` (``make
-eco-wrap``) presets the counter to 0xfffffffd and reads 0xfffffffe, 0xffffffff,
-0 and 1 across the wrap, then checks ``COUNT_CLEAR``. It failed on two doctored
-copies (another preset, and a clear that writes 0).
+not reach inside the design, so a wrap bench of its own
+(``eco/keep_errors/wrap_tb.sv``, ``make eco-wrap``) presets the counter to
+0xfffffffd and reads 0xfffffffe, 0xffffffff, 0 and 1 across the wrap, then
+checks ``COUNT_CLEAR``. It failed on two doctored copies (another preset, and
+a clear that writes 0).
 
-The sign-off of ``signoff/engine_eco.toml`` runs coverage and mutants on the
+The sign-off of ``signoff/engine_eco.toml`` ran coverage and mutants on the
 patched RTL: lines 99.83% and branches 99.63%, the same points unreached as at
 the release engine, and 28 of 30 mutants caught, control 16 of 20. The
 survivors are the release engine's equivalent and timing-only ones at shifted
 numbers (4, 5, 93, 94, 102 and 108). None of the 50 draws fell in the added
-logic, so it has no mutant evidence either way; the bench and the wrap bench
-are its tests.
+logic, so it had no mutant evidence either way; the bench and the wrap bench
+were its tests.
+
+Release 2.0 took both patches into ``rtl/`` and ``tb/``. The ``keep_errors``
+run is one of the bench's runs at both levels, which the sign-off's coverage
+and mutants therefore run too, and the wrap bench is
+``tb/checks/enc_keep_errors_wrap_tb.sv``, which ``make keep-errors-wrap`` runs
+on ``rtl/`` in ``make ci`` and ``make signoff``.

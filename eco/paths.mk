@@ -1,8 +1,9 @@
-# worst slack of the paths that the ECO touches, on the release engine and on the ECO engine,
-# each on its own sign-off's extraction
-ECO_CHECKS ?= build/checks/engine_eco
+# worst slack of the paths that an ECO touches, on the release engine and on the ECO engine, each on
+# its own sign-off's extraction: eco/NAME/paths.tcl appends a line for each group of paths, layout and
+# corner, and eco/paths_table.py tabulates them and fails on a negative slack of the ECO engine or a
+# missing figure. Named on the command line as the other ECO targets (eco/eco.mk)
+ifneq ($(strip $(ECO)),)
 ENGINE_SIGNOFF_RUN ?= build/signoff/engine
-.PHONY: eco-paths
 eco-paths: eco-final
 	mkdir -p $(ECO_CHECKS)
 	rm -f $(ECO_CHECKS)/touched_paths.tsv
@@ -16,4 +17,5 @@ eco-paths: eco-final
 		PATHS_REPORT=$(abspath $(ECO_CHECKS))/touched_paths.tsv RUN_LOG_NAME_STEM=touched_paths_$$corner \
 		> $(ECO_CHECKS)/touched_paths_eco_$$corner.log 2>&1 || { tail -20 $(ECO_CHECKS)/touched_paths_eco_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) eco/paths_table.py $(ECO_CHECKS)/touched_paths.tsv
+	$(PYTHON) eco/paths_table.py $(ECO_CHECKS)/touched_paths.tsv --out $(ECO_CHECKS)/touched_paths.rst
+endif

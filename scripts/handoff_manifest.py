@@ -15,19 +15,18 @@ MODES = ("func", "shift")
 TIMING_CORNERS = ("SS", "TT", "FF")
 
 
-def views(level, folder=None):
+def views(level):
     """Hand-off files of a level, each with the kind of run that made it."""
     name = "enc_" + level
-    folder = folder or level
-    files = {"%s/%s.gds" % (folder, name): "layout", "%s/%s.lef" % (folder, name): "layout",
-             "%s/%s.v" % (folder, name): "layout", "%s/%s_pins.csv" % (folder, name): "layout",
-             "%s/%s_scan_chains.csv" % (folder, name): "layout"}
+    files = {"%s/%s.gds" % (level, name): "layout", "%s/%s.lef" % (level, name): "layout",
+             "%s/%s.v" % (level, name): "layout", "%s/%s_pins.csv" % (level, name): "layout",
+             "%s/%s_scan_chains.csv" % (level, name): "layout"}
     for corner in CORNERS:
-        files["%s/%s_%s.lib" % (folder, name, corner)] = "layout"
-        files["%s/%s_%s.spef" % (folder, name, corner)] = "signoff"
+        files["%s/%s_%s.lib" % (level, name, corner)] = "layout"
+        files["%s/%s_%s.spef" % (level, name, corner)] = "signoff"
     for mode in MODES:
         for corner in TIMING_CORNERS:
-            files["%s/%s_%s_%s.sdc" % (folder, name, mode, corner)] = "signoff"
+            files["%s/%s_%s_%s.sdc" % (level, name, mode, corner)] = "signoff"
     return files
 
 
@@ -62,24 +61,12 @@ def main():
     parser.add_argument("--engine-layout", required=True, help="final database of the engine")
     parser.add_argument("--slice-signoff", required=True, help="sign-off folder of the slice")
     parser.add_argument("--engine-signoff", required=True, help="sign-off folder of the engine")
-    parser.add_argument("--eco-layout", help="final database of the ECO engine")
-    parser.add_argument("--eco-signoff", help="sign-off folder of the ECO engine")
-    parser.add_argument("--eco-folder", default="engine_eco", help="folder of the ECO engine's views")
-    parser.add_argument("--release", action="append", default=[], metavar="NAME=TEXT",
-                        help="a release and the views that make it up, recorded in the header")
     parser.add_argument("--power", nargs="*", default=[], help="power tables and IR maps, by name in HANDOFF/power")
     parser.add_argument("--check", action="append", default=[], metavar="NAME=STATUS",
                         help="exit status of a check of the views, recorded in the header")
     parser.add_argument("--label", default="", help="name of the run in runs/, where there is one")
     parser.add_argument("--out", default="manifest.csv", help="file name inside the hand-off folder")
     args = parser.parse_args()
-    if bool(args.eco_layout) != bool(args.eco_signoff):
-        parser.error("--eco-layout and --eco-signoff go together")
-
-    # folder, level, final database and sign-off run of every set of views
-    folders = [(level, level, getattr(args, level + "_layout"), getattr(args, level + "_signoff")) for level in LEVELS]
-    if args.eco_layout:
-        folders.append((args.eco_folder, "engine", args.eco_layout, args.eco_signoff))
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     target = os.path.join(args.handoff, args.out)
@@ -88,8 +75,8 @@ def main():
 
     # every slot must be filled, the power table and the IR maps included
     expected = {}
-    for folder, level, _, _ in folders:
-        expected.update(views(level, folder))
+    for level in LEVELS:
+        expected.update(views(level))
     for name in args.power:
         expected["power/" + os.path.basename(name)] = "power"
     missing = sorted(path for path in expected if not os.path.isfile(os.path.join(args.handoff, path)))
@@ -99,13 +86,15 @@ def main():
     runs = {}
     problems = list(missing)
     try:
-        for folder, _, database, signoff in folders:
-            runs["layout-" + folder] = "final database %s of %s" % (database, stamp(database))
-            report = os.path.join(signoff, "report.json")
+        for level in LEVELS:
+            database = getattr(args, level + "_layout")
+            runs["layout-" + level] = "final database %s of %s" % (database, stamp(database))
+            folder = getattr(args, level + "_signoff")
+            report = os.path.join(folder, "report.json")
             with open(report) as handle:
                 facts = json.load(handle)
-            runs["signoff-" + folder] = "%s, signoff %s, %s, report of %s" % (
-                signoff, facts["version"], facts["verdict"], stamp(report))
+            runs["signoff-" + level] = "%s, signoff %s, %s, report of %s" % (
+                folder, facts["version"], facts["verdict"], stamp(report))
         runs["commit"] = commit(root)
     except (OSError, ValueError, KeyError) as error:
         print("FAIL  %s" % error)
@@ -134,13 +123,8 @@ def main():
              "# commit %s" % runs["commit"]]
     if args.label:
         lines.append("# run %s" % args.label)
-    for entry in args.release:
-        name, _, text = entry.partition("=")
-        lines.append("# release %s: %s" % (name, text))
-    for kind in ("layout", "signoff"):
-        for folder, _, _, _ in folders:
-            name = "%s-%s" % (kind, folder)
-            lines.append("# %s: %s" % (name, runs[name]))
+    for name in ("layout-slice", "layout-engine", "signoff-slice", "signoff-engine"):
+        lines.append("# %s: %s" % (name, runs[name]))
     if args.power:
         lines.append("# power: %s" % ", ".join("%s of %s" % (name, stamp(name)) for name in args.power))
     for entry in args.check:

@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: scripts/handoff_sdc.sh [--levels LIST] [--modes LIST] [--slice-signoff DIR] [--engine-signoff DIR]
-#   [--slice-netlist FILE] [--engine-netlist FILE] [--engine-folder NAME] [--constraints DIR] --out DIR
+#   [--slice-netlist FILE] [--engine-netlist FILE] [--constraints DIR] --out DIR
 cd "$(dirname "$0")/.."
 
 levels="slice engine"
@@ -9,7 +9,6 @@ slice_signoff=build/signoff/slice
 engine_signoff=build/signoff/engine
 slice_netlist=build/slice/layout/results/asap7/slice/base/6_final.v
 engine_netlist=build/engine/layout/results/asap7/engine/base/6_final.v
-engine_folder=engine
 constraints=constraints
 out=
 
@@ -22,7 +21,6 @@ while [ $# -gt 0 ]; do
     --engine-signoff) engine_signoff=$2 ;;
     --slice-netlist) slice_netlist=$2 ;;
     --engine-netlist) engine_netlist=$2 ;;
-    --engine-folder) engine_folder=$2 ;;
     --constraints) constraints=$2 ;;
     --out) out=$2 ;;
     *) echo "Error: unknown option $1"; exit 2 ;;
@@ -34,15 +32,15 @@ done
 failed=0
 for level in $levels; do
   case $level in
-    slice) signoff=$slice_signoff; netlist=$slice_netlist; folder=slice ;;
-    engine) signoff=$engine_signoff; netlist=$engine_netlist; folder=$engine_folder ;;
+    slice) signoff=$slice_signoff; netlist=$slice_netlist ;;
+    engine) signoff=$engine_signoff; netlist=$engine_netlist ;;
     *) echo "Error: unknown level $level"; exit 2 ;;
   esac
   for mode in $modes; do
     # one file for each corner, SS, TT and FF
-    rm -f "$out/$folder/enc_${level}_$mode.sdc" "$out/$folder/enc_${level}_${mode}_"*.sdc
+    rm -f "$out/$level/enc_${level}_$mode.sdc" "$out/$level/enc_${level}_${mode}_"*.sdc
     if ! tclsh scripts/handoff_sdc.tcl --top enc_$level --sdc "$constraints/${level}_$mode.sdc" --mode $mode \
-      --netlist "$netlist" --timing "$signoff/timing" --out "$out/$folder"; then
+      --netlist "$netlist" --timing "$signoff/timing" --out "$out/$level"; then
       echo "FAIL $level $mode: writer failed"
       failed=$((failed + 1))
     fi

@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: scripts/handoff_sdc_check.sh [--levels LIST] [--modes LIST] [--corners LIST] [--slice-signoff DIR]
-#   [--engine-signoff DIR] [--slice-netlist FILE] [--engine-netlist FILE] [--engine-folder NAME] [--sdc DIR]
-#   [--tolerance PS] [--work DIR] [--timeout SECONDS]
+#   [--engine-signoff DIR] [--slice-netlist FILE] [--engine-netlist FILE] [--sdc DIR] [--tolerance PS]
+#   [--work DIR] [--timeout SECONDS]
 cd "$(dirname "$0")/.."
 
 levels="slice engine"
@@ -11,7 +11,6 @@ slice_signoff=build/signoff/slice
 engine_signoff=build/signoff/engine
 slice_netlist=build/slice/layout/results/asap7/slice/base/6_final.v
 engine_netlist=build/engine/layout/results/asap7/engine/base/6_final.v
-engine_folder=engine
 sdc_dir=build/handoff
 tolerance=1
 work=build/checks/handoff_sdc_check
@@ -27,7 +26,6 @@ while [ $# -gt 0 ]; do
     --engine-signoff) engine_signoff=$2 ;;
     --slice-netlist) slice_netlist=$2 ;;
     --engine-netlist) engine_netlist=$2 ;;
-    --engine-folder) engine_folder=$2 ;;
     --sdc) sdc_dir=$2 ;;
     --tolerance) tolerance=$2 ;;
     --work) work=$2 ;;
@@ -57,8 +55,8 @@ table=""
 
 for level in $levels; do
   case $level in
-    slice) signoff=$slice_signoff; netlist=$slice_netlist; folder=slice ;;
-    engine) signoff=$engine_signoff; netlist=$engine_netlist; folder=$engine_folder ;;
+    slice) signoff=$slice_signoff; netlist=$slice_netlist ;;
+    engine) signoff=$engine_signoff; netlist=$engine_netlist ;;
     *) echo "Error: unknown level $level"; exit 2 ;;
   esac
   for mode in $modes; do
@@ -83,7 +81,7 @@ for level in $levels; do
       log=$work/${level}_${mode}_$corner.log
       rm -f "$log"
       HANDOFF_TOP=enc_$level HANDOFF_NETLIST=$netlist \
-        HANDOFF_SDC=$sdc_dir/$folder/enc_${level}_${mode}_$corner.sdc \
+        HANDOFF_SDC=$sdc_dir/$level/enc_${level}_${mode}_$corner.sdc \
         HANDOFF_SIGNOFF_SCRIPT=$signoff/timing/$mode/$corner/sta.tcl HANDOFF_SPEF=$signoff/parasitics/$corner.spef \
         timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > "$log" 2>&1 &
     done

@@ -1,12 +1,7 @@
 #!/bin/sh
-# usage: scripts/handoff_views.sh [--engine-folder NAME] HANDOFF_DIR [LOG_DIR]
+# usage: scripts/handoff_views.sh HANDOFF_DIR [LOG_DIR]
 cd "$(dirname "$0")/.."
-engine=engine
-if [ "$1" = --engine-folder ]; then
-  engine=$2
-  shift 2
-fi
-[ $# -ge 1 ] || { echo "usage: scripts/handoff_views.sh [--engine-folder NAME] HANDOFF_DIR [LOG_DIR]"; exit 2; }
+[ $# -ge 1 ] || { echo "usage: scripts/handoff_views.sh HANDOFF_DIR [LOG_DIR]"; exit 2; }
 views=$1
 logs=${2:-build/checks/handoff_views}
 mkdir -p "$logs"
@@ -25,7 +20,7 @@ done
 failed=0
 LINK_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $views/slice/enc_slice.lef" \
-LINK_LIBS="$libraries $views/slice/enc_slice_slow.lib" LINK_NETLIST=$views/$engine/enc_engine.v LINK_TOP=enc_engine \
+LINK_LIBS="$libraries $views/slice/enc_slice_slow.lib" LINK_NETLIST=$views/engine/enc_engine.v LINK_TOP=enc_engine \
 LINK_MACRO=enc_slice LINK_COUNT=$slices \
   timeout 900 openroad -no_init -no_splash -exit scripts/handoff_link.tcl > "$logs/link.log" 2>&1
 status=$?
@@ -35,7 +30,7 @@ if [ $status -ne 0 ] || ! grep -q '^link: 5 passed, 0 failed$' "$logs/link.log";
   failed=$((failed + 1))
 fi
 
-"$python" scripts/handoff_gds.py "$views/$engine/enc_engine.gds" "$views/slice/enc_slice.gds" --count $slices || failed=$((failed + 1))
+"$python" scripts/handoff_gds.py "$views/engine/enc_engine.gds" "$views/slice/enc_slice.gds" --count $slices || failed=$((failed + 1))
 
 echo "views: $failed failed"
 [ $failed -eq 0 ]

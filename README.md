@@ -11,15 +11,23 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 1.1, commit `f9d92f6`.** Release 1.1 adds the
-read-only counter `KEEP_ERRORS` (0x044), which counts literal beats with a
-malformed `s_lit_tkeep`, by a functional ECO on the routed engine of release
-1.0 (commit `5e47f96`); the slices are unchanged. `make signoff` was run from
+**Status: release 2.0 in progress.** Release 2.0 is a new base revision:
+the read-only counter `KEEP_ERRORS` (0x044), which counts literal beats with a
+malformed `s_lit_tkeep` and which release 1.1 added by a functional ECO, is
+part of `rtl/` and `tb/` (commit `c5fe001`), both levels are built again from
+synthesis, and the locked limits are release 2.0's. Its figures come with its
+first `make signoff`. `tb/pending` is empty.
+
+Releases 1.0 (commit `5e47f96`) and 1.1 (commit `f9d92f6`) are rebuilt from
+their own commits with `make signoff`. They were signed off against the
+limits of their time, in runs 017, 019 and 020, whose records stay in
+`runs/`. Release 1.1 added `KEEP_ERRORS` by a functional ECO on the routed
+engine of release 1.0; the slices were unchanged. `make signoff` was run from
 a clean checkout of `f9d92f6` (run 019 in `runs/`): it rebuilt release 1.0
 and signed off its slice and engine unchanged, ran the ECO stage on the
 rebuilt release database and signed off the ECO engine, with every project
 check on both engines. `signoff run signoff/engine_eco.toml --release` then
-passed in the same clone. `signoff/pending` is empty.
+passed in the same clone. `signoff/pending` was empty.
 The run took 2 h 41 min and ended 33 passed, 0 failed: slice SIGNOFF PASS
 (28 checks), engine SIGNOFF PASS (29), ECO engine SIGNOFF PASS (31, with the
 frozen check and its goals, DRC over 564 windows and LVS), and every own check
@@ -37,24 +45,27 @@ bench's SRAM enable and cycle checks, the size by unit, the worst paths and
 the hand-off. Open: the SRAM macros have typical-only timing views and their
 power is an estimate, so every figure marked (est.) below rests on them; the
 mutants that the bench does not catch are written down in
-`doc/verification.rst`; DRC runs on a draw of windows; and no mutant of the
-sign-off's draw fell in the ECO's added logic, which the bench and a wrap
-bench test.
+`doc/verification.rst`; and DRC runs on a draw of windows. In release 1.1 no
+mutant of the sign-off's draw fell in the ECO's added logic, which the bench
+and a wrap bench tested.
 
 ## Release 1.1: the KEEP_ERRORS ECO
 
-The RTL change is `eco/keep_errors/rtl.patch` and the bench change
-`eco/keep_errors/tb.patch`; make applies both to a copy under `build/eco`,
-never to `rtl/` or `tb/`, so `make` still rebuilds release 1.0. The layout
-stage `eco/keep_errors/layout.tcl` adds the separately synthesized logic to
-the routed release database in the spine beside the register block, taps the
-release registers it reads through buffers placed beside them, moves the D
-pins of the read data and response registers onto the patched values (no
-release cell is replaced), clocks the 33 new flops from a core leaf behind a
-new clock gate and one clock buffer, stitches them into the shortest engine
-chains, and routes and repairs the change alone before the flow streams the
-GDS. `signoff/engine_eco.toml` holds the frozen check on the release database
-and the ECO's own goals, set before its first layout.
+The RTL change was `eco/keep_errors/rtl.patch` and the bench change
+`eco/keep_errors/tb.patch` (at commit `f9d92f6`); make applied both to a copy
+under `build/eco`, never to `rtl/` or `tb/`, so `make` still rebuilt release
+1.0. The layout stage `eco/keep_errors/layout.tcl` added the separately
+synthesized logic to the routed release database in the spine beside the
+register block, tapped the release registers it reads through buffers placed
+beside them, moved the D pins of the read data and response registers onto
+the patched values (no release cell was replaced), clocked the 33 new flops
+from a core leaf behind a new clock gate and one clock buffer, stitched them
+into the shortest engine chains, and routed and repaired the change alone
+before the flow streamed the GDS. `signoff/engine_eco.toml` held the frozen
+check on the release database and the ECO's own goals, set before its first
+layout. Release 2.0 took the change into `rtl/` and `tb/` and retired these
+files; their steps stay as the project's layout ECO flow (`scripts/README.rst`,
+Layout ECOs).
 
 | Figure | Goal | Release 1.0 | Release 1.1 (ECO) |
 |---|---|---|---|
@@ -69,13 +80,14 @@ and the ECO's own goals, set before its first layout.
 | Cell area | | 3,677.2 um2 | 3,715.0 um2 |
 
 The paths that the change touches, before and after, are in
-`runs/018-eco-layout.rst` and `runs/019-make-signoff.rst` (`make eco-paths`).
+`runs/018-eco-layout.rst` and `runs/019-make-signoff.rst` (`make eco-paths` at
+`f9d92f6`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `7e2c0e4`: nothing in `rtl/` or `models/` has
-changed since, and later changes touch only the flow, constraints, checks and tests.
-The outlines are frozen with it.
+The RTL of releases 1.0 and 1.1 was frozen at commit `7e2c0e4`: nothing in
+`rtl/` or `models/` changed after it until release 2.0 took the `KEEP_ERRORS`
+change into `rtl/` (commit `c5fe001`). The outlines are frozen with it.
 
 | Level | Die (um) | Area (um2) | Basis |
 |---|---|---|---|
@@ -84,12 +96,14 @@ The outlines are frozen with it.
 
 ## Targets and results
 
-Figures at SS, 0.63 V, 100 C with 5% OCV and the uncertainties, from run
-019 (`make signoff` at commit `f9d92f6`), which gave release 1.0's levels the
-figures of run 017 again, unless a row names another source. Where the ECO
-engine of release 1.1 differs, its figure follows the release engine's.
-Throughput comes from the bench on the RTL. Figures marked (est.) rest on the
-SRAMs' typical-only timing views or on an SRAM power estimate.
+These are the figures of releases 1.0 and 1.1; release 2.0's come with its
+first `make signoff`. Figures at SS, 0.63 V, 100 C with 5% OCV and the
+uncertainties, from run 019 (`make signoff` at commit `f9d92f6`), which gave
+release 1.0's levels the figures of run 017 again, unless a row names
+another source. Where the ECO engine of release 1.1 differs, its figure
+follows the release engine's. Throughput comes from the bench on the RTL.
+Figures marked (est.) rest on the SRAMs' typical-only timing views or on an
+SRAM power estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -149,30 +163,31 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels and on the ECO engine's configuration (the patched RTL and bench),
-places the slice (through detailed placement, which the pin keep-out check
-needs), proves the globally placed netlist equal to the RTL, runs `signoff
-run --early` at both levels and on the patched synthesized netlist, and checks
-the floorplan and scan targets. The two engines' mutants take most of the
-time, so they run side by side and the other steps beside them on half the
-threads (`scripts/ci.sh`); CI keeps both mutant sets. A clean-clone dry run
-of `bfed569` with an empty HOME took 1,235 s (9 passed), beside a DRC run.
-Other targets: `make bench` (every bench run), `make eco-bench` (every run on
-the patched RTL), `make eco-wrap`, `make model-check`, `make synth-slice
-synth-engine`, `make place-engine`, `make eco-final` (the ECO engine to GDS),
-`make handoff` and `make signoff`, which takes both levels and the ECO engine
-from a clean checkout to GDS, runs the whole sign-off at each and then the
-project's own checks on both engines, the power table, IR maps and hand-off,
-outside CI. With `THREADS=14` it took 2 h 41 min (run 019), about an hour of it in
-the two engines' DRC.
+levels, runs the `KEEP_ERRORS` wrap bench, places the slice (through detailed
+placement, which the pin keep-out check needs), proves the globally placed
+netlist equal to the RTL, runs `signoff run --early` at both levels, and
+checks the floorplan and scan targets. The engine's mutants take most of the
+time, so the other steps run beside them on half the threads
+(`scripts/ci.sh`). A clean-clone dry run of `bfed569` with an empty HOME,
+which also ran release 1.1's ECO engine in two more lanes, took 1,235 s
+(9 passed), beside a DRC run.
+Other targets: `make bench` (every bench run), `make keep-errors-wrap` (the
+wrap bench `tb/checks/enc_keep_errors_wrap_tb.sv` on `rtl/`, see
+`tb/README.rst`), `make model-check`, `make synth-slice synth-engine`,
+`make place-engine`, `make handoff` and `make signoff`, which takes both
+levels from a clean checkout to GDS, runs the whole sign-off at each and then
+the project's own checks, the wrap bench, the power table, IR maps and
+hand-off, outside CI. With `THREADS=14` it took 2 h 41 min for release 1.1
+(run 019), about an hour of it in the two engines' DRC. A layout ECO on the
+routed engine has targets of its own, which take the ECO's name
+(`scripts/README.rst`, Layout ECOs).
 
-`make handoff` writes into `build/handoff`, for each level and for the ECO
-engine of release 1.1 (in `engine_eco/`), the GDS, LEF, Liberty at three
-corners, netlist, SPEF at three corners, SDC for each mode and corner that an
-outside timer reads alone, the pin order and the scan chain map, and for both
-levels the power table and the IR maps, with a manifest of sizes, SHA-256 and
-the runs behind them that says which files are release 1.0 and which release
-1.1. See `doc/integration.rst`.
+`make handoff` writes into `build/handoff`, for each level, the GDS, LEF,
+Liberty at three corners, netlist, SPEF at three corners, SDC for each mode
+and corner that an outside timer reads alone, the pin order and the scan
+chain map, and for both levels the power table and the IR maps, with a
+manifest of sizes, SHA-256 and the runs behind them. Release 1.1's hand-off
+also held its ECO engine, in `engine_eco/`. See `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -181,13 +196,13 @@ the runs behind them that says which files are release 1.0 and which release
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model and the case generator |
-| `tb/` | the engine bench (`tb/enc_engine_tb.sv`), unit benches and check benches |
+| `tb/` | the engine bench (`tb/enc_engine_tb.sv`), unit benches, check benches and the open items (`tb/pending`) |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan and placement scripts and the flow settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `eco/` | the ECOs: RTL and bench patches, added logic, layout stage and checks |
+| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | the layout ECO flow: its make rules, the cell list of added logic and the touched-path table; an ECO adds its files in `eco/NAME/` |
 | `doc/` | plan, interface, coding rules, design review, verification, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
