@@ -42,3 +42,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,d51fba0,slice,final,23.1,0,7.7,1,0,8112.9,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 29 with the lock check passed; figures equal to run 019
 020,d51fba0,engine,final,48.2,0,22.6,11,0,3677.1,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 30 with the lock check passed; figures equal to run 019
 020,d51fba0,engine_eco,final,47.8,0,17.1,13,0,3715.0,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 31 with lock passed; frozen 345 added 0 moved 662 rerouted; own checks 33 passed 0 failed in 8789 s
+021,f9d92f6,engine_eco,power breakdown,,,,,,,release 1.1 at TT full load: standard cells 89.391 mW (clock network 33.51 + register clock pins 21.16); SRAM 332.79 mW Liberty / 47.43 mW spec. (est.); builder gate 14.50 mW over the engine

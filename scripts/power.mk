@@ -1,11 +1,18 @@
-# power by workload and the full-load IR maps, from the runs of power-ratios and of the sign-off
-.PHONY: power-table ir-maps
+# power by workload, the full-load power by unit and kind, and the full-load IR maps, from the runs of
+# power-ratios and of the sign-off
+.PHONY: power-table power-breakdown ir-maps
 
 POWER_RUNS ?= build/checks/power
 
 power-table:
 	$(PYTHON) scripts/power_table.py --power $(POWER_RUNS) --engine $(ENGINE_RESULTS) --slice $(SLICE_RESULTS) \
 		--out doc/power_table.rst
+
+POWER_BREAKDOWN_WORK ?= build/checks/power_breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --power $(POWER_RUNS) --engine $(ENGINE_RESULTS) --slice $(SLICE_RESULTS) \
+		--work $(POWER_BREAKDOWN_WORK) --out doc/power_breakdown.rst
 
 ir-maps:
 	$(PYTHON) scripts/ir_maps.py --config signoff/slice.toml --run build/signoff/slice --title enc_slice \
