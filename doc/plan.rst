@@ -411,3 +411,73 @@ arcs are derated by 10% and every SRAM output is registered before further
 logic. Slice ports are registered on both sides and each side gets half the
 period. The critical loops are the histogram read-modify-write, the rANS state
 update, the Huffman bit pointer and the packer's byte count to buffer address.
+
+Low-power revision
+------------------
+
+Release 2.0 cuts full-load power and keeps release 1.1's function, outline,
+pin order, floorplan and bumps. Its targets are 29.3 mW for the slice's and
+243.0 mW for the engine's sign-off power, and standard-cell power at full
+load and TT of at most 8.9 mW a slice (mean of eight) and 80.4 mW for the
+engine, 10% below release 1.1's 9.93 and 89.39 mW. The slice target is
+(243.0 - 8.3) / 8, because the engine's sign-off power is eight times the
+slice's plus about 8.3 mW of its own logic. Every other target stays as
+above.
+
+The changes follow from the breakdown of release 1.1 in
+:doc:`power_breakdown` (run 021). The SRAMs draw 332.79 mW of the engine's
+422.19 mW on the kit's Liberty, and 319.49 mW of that is clock-pin power,
+because every macro sees every clock edge while it is accessed on 6% to 81%
+of cycles. Of the 89.39 mW of standard cells, the clock network takes 33.51
+mW and the registers' clock pins 21.16 mW. The largest single part is the
+builder's unit gate, 1.813 mW a slice and 14.50 mW over the engine. It is
+open in 34.8% of cycles, while the builder's steps run one after another,
+and 1,653 flops sit directly behind it, loaded on every edge and changing on
+3% to 13% of them.
+
+=========================================  ======================================  =======================
+Change                                     Cause in the breakdown                  Expected gain
+=========================================  ======================================  =======================
+A clock gate in each SRAM wrapper,         SRAM clock pins, 39.94 mW a slice       about 27 mW a slice of
+enabled by the access request of the       on Liberty, every edge charged          Liberty power (est.),
+same cycle                                                                         none on the
+                                                                                   specification's basis
+The package-merge (``enc_build_merge``)    its 440 gates and their buffers run     about 0.3 mW a slice
+on a gate of its own, open in its phase    whenever the builder's gate is open,
+and while its reads drain                  three times its phase
+Pipeline registers of the frequency and    1,331 of the 1,653 flops behind the     about 0.4 mW a slice
+reciprocal dividers, the table pass,       builder's gate, loaded on every edge
+the compaction and the builder's file
+read registers loaded only with valid
+data
+The code tables' and output buffers'       64 and 128 flops loaded on 69% and     about 0.05 mW a slice
+read registers loaded only after a read    15% of cycles, changing on fewer
+=========================================  ======================================  =======================
+
+The SRAM gate also takes the twelve macro clock pins, 300 fF a slice, off
+the ungated tree. On the specification's SRAM basis, which already scales
+with accesses, the SRAM change saves nothing, so the standard-cell figures
+are the revision's real measure and every record gives power on both bases.
+
+The SRAM wrappers use ``enc_memory_clock_gate``, a gate of the same kind as
+``enc_clock_gate`` with a stronger cell, because the kit's ICGx1 gives about
+268 ps of transition at a 25 fF SRAM clock pin at SS, above the SRAM's 227 ps
+limit. The tree builder may size the gate down and buffer its branch
+instead. A register file has one gate, enabled by its read or its write, and
+one net drives both of its clock pins, because the builder reads and clears a
+word on the same edge and relies on the read returning the old word. The tree
+builder buffers ``rclk`` and ``wclk`` apart, so the flow joins them on one net
+after the tree is built and removes the second buffer. Every gate of the
+revision opens while reset is asserted and in ``shift``.
+
+The request now meets the gate's enable, whose clock arrives earlier than the
+macro's by the branch delay. The budget at SS is the branch delay, 60 to 130
+ps, taken from the request path's slack at the macro pin. The worst request
+path of release 1.1, into ``ce_in`` of an input buffer bank, had +194.5 ps at
+SS on the flow's extraction, and the register files' enables +294.0 ps, so
+every request keeps at least 64 ps after the largest branch delay. The first
+trial layout of the revision measured branch delays of 68 to 90 ps and
+request slacks of +62.9 ps and more at the gates' enables (``make
+memory-gates``). The tree
+balances each macro pin behind its gate against the registers, and hold at
+the macro inputs is judged against that branch at every corner.
