@@ -7,6 +7,7 @@
     "rtl/enc_regs.v",
     "rtl/enc_reset_sync.v",
     "rtl/enc_clock_gate.v",
+    "rtl/enc_memory_clock_gate.v",
     "rtl/enc_sram_256x64.v",
     "rtl/enc_code_table.v",
     "rtl/enc_huffman_coder.v",

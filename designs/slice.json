@@ -2,6 +2,7 @@
   "top": "enc_slice",
   "files": [
     "rtl/enc_clock_gate.v",
+    "rtl/enc_memory_clock_gate.v",
     "rtl/enc_sram_256x64.v",
     "rtl/enc_code_table.v",
     "rtl/enc_huffman_coder.v",

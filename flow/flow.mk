@@ -186,3 +186,13 @@ layout-check-engine:
 .DEFAULT_GOAL := $(layout_default_goal)
 
 -include flow/engine.mk
+
+# request paths into the SRAM clock gates at SS, on the flow's extraction of the routed slice
+.PHONY: memory-gates
+memory-gates: layout-slice-final
+	mkdir -p build/checks
+	rm -f build/checks/memory_gates.tsv
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_SCRIPTS)/memory_gate_paths.tcl CORNERS=slow \
+		MEMORY_GATE_REPORT=$(abspath build/checks/memory_gates.tsv) RUN_LOG_NAME_STEM=memory_gates \
+		> build/checks/memory_gates.log 2>&1 || { tail -20 build/checks/memory_gates.log; exit 1; }
+	$(PYTHON) scripts/memory_gates.py build/checks/memory_gates.tsv

@@ -200,6 +200,8 @@ module enc_back #(
 
       enc_code_table u_code_table (
         .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .read_clk      (lane_clk[lane]),
         .write_enable  (table_we),
         .write_address (table_addr),
@@ -211,6 +213,8 @@ module enc_back #(
 
       enc_output_buffer u_output_buffer (
         .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .read_clk     (link_clk),
         .write_enable (write_enable[lane] | write_copy),
         .write_slot   (write_copy ? copy_write_slot : write_slot[lane]),

@@ -58,14 +58,16 @@ module enc_histogram (
   );
 
   enc_regfile_64x64 u_file (
-    .clk   (clk),
-    .ren   (build_own ? rf_ren : own_ren),
-    .raddr (build_own ? rf_raddr : count_byte[7:2]),
-    .rdata (rf_rdata),
-    .wen   (build_own ? rf_wen : own_wen),
-    .waddr (build_own ? rf_waddr : own_waddr),
-    .wdata (build_own ? rf_wdata : own_wdata),
-    .wmask (build_own ? rf_wmask : own_wmask)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ren     (build_own ? rf_ren : own_ren),
+    .raddr   (build_own ? rf_raddr : count_byte[7:2]),
+    .rdata   (rf_rdata),
+    .wen     (build_own ? rf_wen : own_wen),
+    .waddr   (build_own ? rf_waddr : own_waddr),
+    .wdata   (build_own ? rf_wdata : own_wdata),
+    .wmask   (build_own ? rf_wmask : own_wmask)
   );
 
   assign busy = count_valid | read_valid | word_valid | update_valid_1;

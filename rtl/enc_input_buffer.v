@@ -149,12 +149,14 @@ module enc_input_buffer #(
       end
 
       enc_sram_256x64 u_sram (
-        .clk   (clk),
-        .ce    (sram_ce[bank]),
-        .we    (sram_we[bank]),
-        .addr  (sram_addr[bank*8 +: 8]),
-        .wdata (wr_data[(bank % 2)*64 +: 64]),
-        .rdata (sram_rdata[bank*64 +: 64])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .ce      (sram_ce[bank]),
+        .we      (sram_we[bank]),
+        .addr    (sram_addr[bank*8 +: 8]),
+        .wdata   (wr_data[(bank % 2)*64 +: 64]),
+        .rdata   (sram_rdata[bank*64 +: 64])
       );
 
       // output register, clocked only in the cycle after a read

@@ -1,5 +1,7 @@
 module enc_output_buffer (
   input              clk,
+  input              rst_n,
+  input              scan_en,
   input              read_clk,
   input              write_enable,
   input              write_slot,
@@ -23,17 +25,26 @@ module enc_output_buffer (
       wire write_here = write_enable & (write_word[0] == half);
 
       enc_sram_256x64 u_memory (
-        .clk   (clk),
-        .ce    (write_here | read_grant),
-        .we    (write_here),
-        .addr  (write_here ? {write_slot, write_word[7:1]} : {read_slot, read_row}),
-        .wdata (write_data),
-        .rdata (memory_data[half*64 +: 64])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .ce      (write_here | read_grant),
+        .we      (write_here),
+        .addr    (write_here ? {write_slot, write_word[7:1]} : {read_slot, read_row}),
+        .wdata   (write_data),
+        .rdata   (memory_data[half*64 +: 64])
       );
     end
   endgenerate
 
+  reg read_q;
+
+  // the memories' output changes only after a read
   always @(posedge read_clk)
-    read_data <= memory_data;
+    read_q <= read_grant;
+
+  always @(posedge read_clk)
+    if (read_q)
+      read_data <= memory_data;
 
 endmodule

@@ -13,7 +13,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
       set logic 1
     }
   }
