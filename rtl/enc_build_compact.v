@@ -134,14 +134,17 @@ module enc_build_compact (
     end
   end
 
+  // the datapath holds between blocks, from the cycle after the last flush to the next start
   always @(posedge clk) begin
-    packed_records <= compacted;
     packed_small <= word_active;
-    if (word_full)
-      pending <= joined[111:64];
-    else
-      pending <= joined[47:0];
-    write_data <= flush ? {16'd0, pending} : joined[63:0];
+    if (start | running) begin
+      packed_records <= compacted;
+      if (word_full)
+        pending <= joined[111:64];
+      else
+        pending <= joined[47:0];
+      write_data <= flush ? {16'd0, pending} : joined[63:0];
+    end
   end
 
 endmodule

@@ -9,7 +9,8 @@ module enc_build_merge (
   output reg [5:0] read_address,
   input  [63:0] read_data,
   output        finished,
-  output [98:0] thresholds
+  output [98:0] thresholds,
+  output        draining
 );
 
   localparam ANCHORS = 495;
@@ -60,6 +61,9 @@ module enc_build_merge (
   end
 
   wire asked = (asking != 11'd0);
+
+  // reads still on their way to the levels
+  assign draining = read_enable | (grant_1 != 11'd0) | (grant_2 != 11'd0) | (grant_3 != 11'd0);
 
   always @(posedge clk) begin
     if (clear) begin

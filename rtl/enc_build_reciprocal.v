@@ -57,30 +57,37 @@ module enc_build_reciprocal #(
           valid_q <= valid[stage];
       end
 
+      // data moves only with a valid entry, so an empty stage keeps its clock shut
       always @(posedge clk) begin
-        divisor_q <= stage_divisor;
-        side_q <= side[stage*SIDE +: SIDE];
+        if (valid[stage]) begin
+          divisor_q <= stage_divisor;
+          side_q <= side[stage*SIDE +: SIDE];
+        end
       end
 
       if (stage == 0) begin : gen_first
         always @(posedge clk)
-          quotient_q <= {bit_high, bit_low};
+          if (valid[stage])
+            quotient_q <= {bit_high, bit_low};
       end else begin : gen_next
         always @(posedge clk)
-          quotient_q <= {quotient[(stage-1)*stage +: 2*stage], bit_high, bit_low};
+          if (valid[stage])
+            quotient_q <= {quotient[(stage-1)*stage +: 2*stage], bit_high, bit_low};
       end
 
       if (stage < STAGES - 1) begin : gen_remainder
         reg  [11:0] remainder_q;
         always @(posedge clk) begin
-          if (fits_three)
-            remainder_q <= less_three[11:0];
-          else if (fits_two)
-            remainder_q <= less_two[11:0];
-          else if (fits_one)
-            remainder_q <= less_one[11:0];
-          else
-            remainder_q <= widened[11:0];
+          if (valid[stage]) begin
+            if (fits_three)
+              remainder_q <= less_three[11:0];
+            else if (fits_two)
+              remainder_q <= less_two[11:0];
+            else if (fits_one)
+              remainder_q <= less_one[11:0];
+            else
+              remainder_q <= widened[11:0];
+          end
         end
         assign remainder[(stage+1)*12 +: 12] = remainder_q;
       end

@@ -152,15 +152,20 @@ module enc_build_table (
       symbol <= 8'd0;
     else if (symbol_active)
       symbol <= symbol + 8'd1;
-    divide_count <= symbol_count[11:0];
-    divide_side <= {present, (symbol == largest_symbol), code_length};
+    if (symbol_active) begin
+      divide_count <= symbol_count[11:0];
+      divide_side <= {present, (symbol == largest_symbol), code_length};
+    end
   end
 
   // huffman bits: sum of count times length
   always @(posedge clk) begin
-    huffman_low_product <= {2'd0, divide_count} * {12'd0, divide_side[1:0]};
-    huffman_high_product <= {2'd0, divide_count} * {12'd0, divide_side[3:2]};
-    huffman_product <= {2'd0, huffman_low_product} + {huffman_high_product, 2'd0};
+    if (divide_valid) begin
+      huffman_low_product <= {2'd0, divide_count} * {12'd0, divide_side[1:0]};
+      huffman_high_product <= {2'd0, divide_count} * {12'd0, divide_side[3:2]};
+    end
+    if (huffman_valid)
+      huffman_product <= {2'd0, huffman_low_product} + {huffman_high_product, 2'd0};
     if (start)
       huffman_bits <= 16'd0;
     else if (huffman_sum_valid)
@@ -169,10 +174,12 @@ module enc_build_table (
 
   // final frequency: the deficit goes to the largest count
   always @(posedge clk) begin
-    frequency <= quotient_side[4] ? quotient + deficit : quotient;
-    frequency_count <= quotient_count;
-    frequency_length <= quotient_side[3:0];
-    frequency_present <= quotient_side[5];
+    if (quotient_valid & running) begin
+      frequency <= quotient_side[4] ? quotient + deficit : quotient;
+      frequency_count <= quotient_count;
+      frequency_length <= quotient_side[3:0];
+      frequency_present <= quotient_side[5];
+    end
   end
 
   // leading one of f, the divisor with its leading one at bit 11, and lg(f)
@@ -213,19 +220,24 @@ module enc_build_table (
   end
 
   always @(posedge clk) begin
-    normal_divisor <= shifted;
-    normal_side <= {frequency_present, power_of_two, leading, frequency_length};
-    price_count <= frequency_present ? frequency_count : 12'd0;
-    price_position <= leading;
-    price_fraction <= log_fraction;
+    if (frequency_valid) begin
+      normal_divisor <= shifted;
+      normal_side <= {frequency_present, power_of_two, leading, frequency_length};
+      price_count <= frequency_present ? frequency_count : 12'd0;
+      price_position <= leading;
+      price_fraction <= log_fraction;
+    end
   end
 
   // rans price term: count times lg(f) = count * 256 * position + count * fraction
   always @(posedge clk) begin
-    price_low_product <= {4'd0, price_count} * {12'd0, price_fraction[3:0]};
-    price_high_product <= {4'd0, price_count} * {12'd0, price_fraction[7:4]};
-    price_position_product <= {4'd0, price_count} * {12'd0, price_position};
-    price_sum <= {8'd0, price_low_product} + {4'd0, price_high_product, 4'd0} + {price_position_product, 8'd0};
+    if (normal_valid) begin
+      price_low_product <= {4'd0, price_count} * {12'd0, price_fraction[3:0]};
+      price_high_product <= {4'd0, price_count} * {12'd0, price_fraction[7:4]};
+      price_position_product <= {4'd0, price_count} * {12'd0, price_position};
+    end
+    if (price_valid)
+      price_sum <= {8'd0, price_low_product} + {4'd0, price_high_product, 4'd0} + {price_position_product, 8'd0};
     if (start)
       rans_log <= 24'd0;
     else if (price_sum_valid)
@@ -318,11 +330,13 @@ module enc_build_table (
   end
 
   always @(posedge clk) begin
-    table_wdata[10:0] <= coded ? out_code : 11'd0;
-    table_wdata[14:11] <= out_length;
-    table_wdata[26:15] <= out_present ? out_frequency : 12'd0;
-    table_wdata[38:27] <= cumulative[11:0];
-    table_wdata[63:39] <= out_present ? out_reciprocal : 25'd0;
+    if (reciprocal_valid) begin
+      table_wdata[10:0] <= coded ? out_code : 11'd0;
+      table_wdata[14:11] <= out_length;
+      table_wdata[26:15] <= out_present ? out_frequency : 12'd0;
+      table_wdata[38:27] <= cumulative[11:0];
+      table_wdata[63:39] <= out_present ? out_reciprocal : 25'd0;
+    end
   end
 
 endmodule

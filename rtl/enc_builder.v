@@ -96,6 +96,8 @@ module enc_builder #(
   wire        merge_read_enable;
   wire [5:0]  merge_read_address;
   wire        merge_finished;
+  wire        merge_draining;
+  wire        merge_clk;
   wire [98:0] thresholds;
 
   wire        threshold_read_enable;
@@ -130,9 +132,17 @@ module enc_builder #(
     .gclk    (gclk)
   );
 
-  // every file output is registered before use
+  // every file output is registered before use, in the cycle after a read of that file
+  reg  [FILES-1:0] read_q;
+  integer          file_index;
+
   always @(posedge gclk)
-    read_data <= rf_rdata;
+    read_q <= rf_ren;
+
+  always @(posedge gclk)
+    for (file_index = 0; file_index < FILES; file_index = file_index + 1)
+      if (read_q[file_index])
+        read_data[file_index*64 +: 64] <= rf_rdata[file_index*64 +: 64];
 
   // steps of the build
   always @(posedge gclk) begin
@@ -307,8 +317,18 @@ module enc_builder #(
     .done          (compact_done)
   );
 
+  // the package-merge holds most of the builder's flops and works only in its own phase,
+  // so it has a gate of its own; it stays open until the reads in flight have arrived,
+  // and the outputs then hold until the next block clears the unit
+  enc_clock_gate u_merge_gate (
+    .clk     (clk),
+    .enable  (merge_start | (phase == PHASE_MERGE) | merge_draining | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
   enc_build_merge u_merge (
-    .clk          (gclk),
+    .clk          (merge_clk),
     .clear        (merge_start),
     .active       (phase == PHASE_MERGE),
     .item_limit   ({present[7:0], 1'b0} - 9'd2),
@@ -318,7 +338,8 @@ module enc_builder #(
     .read_address (merge_read_address),
     .read_data    (read_data[127:64]),
     .finished     (merge_finished),
-    .thresholds   (thresholds)
+    .thresholds   (thresholds),
+    .draining     (merge_draining)
   );
 
   enc_build_threshold u_threshold (
