@@ -8,7 +8,7 @@ design_list = $(shell $(PYTHON) scripts/design_list.py designs/$(1).json $(2))
 SLICE_RTL := $(call design_list,slice,files)
 ENGINE_RTL := $(call design_list,engine,files)
 BENCH_FILES := $(call design_list,engine,bench.files)
-MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v
+MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v
 
 # LANES overrides the slice parameter for trial synthesis, into a folder of its own
 ifeq ($(LANES),)
@@ -33,8 +33,8 @@ include eco/eco.mk
 include eco/paths.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
-	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan keep-errors-wrap ci \
-	signoff signoff-design-slice signoff-design-engine FORCE
+	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan keep-errors-wrap builder-bench ci \
+	signoff signoff-design-slice signoff-design-engine sram-edges FORCE
 
 all: synth-slice synth-engine
 
@@ -76,6 +76,25 @@ build/bench/inputs.sum: FORCE
 	$(call stamp,$(ENGINE_RTL) $(MODELS) $(BENCH_FILES) $(wildcard tests/cases/*.hex) designs/engine.json scripts/run_bench.py)
 build/bench/pass: build/bench/inputs.sum
 	$(PYTHON) scripts/run_bench.py designs/engine.json --out build/bench --models $(MODELS) --threads $(THREADS)
+	touch $@
+
+# the builder with its own register files against the model, and the files' same-edge read
+BUILDER_BENCH = build/checks/builder_bench
+BUILDER_BENCH_FILES = tb/unit/enc_builder_tb.sv $(filter rtl/enc_build%,$(SLICE_RTL)) rtl/enc_clock_gate.v \
+	rtl/enc_memory_clock_gate.v rtl/enc_regfile_64x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v \
+	models/ICGx4_ASAP7_75t_L.v
+builder-bench: $(BUILDER_BENCH)/pass
+$(BUILDER_BENCH)/inputs.sum: FORCE
+	$(call stamp,$(BUILDER_BENCH_FILES) tests/cases/builder/builder.hex)
+$(BUILDER_BENCH)/pass: $(BUILDER_BENCH)/inputs.sum
+	rm -rf $@ $(BUILDER_BENCH)/obj
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module enc_builder_tb -j $(THREADS) \
+		--Mdir $(BUILDER_BENCH)/obj -o bench $(BUILDER_BENCH_FILES) > $(BUILDER_BENCH)/build.log 2>&1 \
+		|| { tail -20 $(BUILDER_BENCH)/build.log; exit 1; }
+	$(BUILDER_BENCH)/obj/bench > $(BUILDER_BENCH)/run.log 2>&1; status=$$?; \
+		grep -v '^- ' $(BUILDER_BENCH)/run.log | grep . | tail -1 | grep -qE '^[0-9]+ passed, 0 failed$$' && [ $$status = 0 ] \
+		|| { tail -40 $(BUILDER_BENCH)/run.log; exit 1; }
+	grep -v '^- ' $(BUILDER_BENCH)/run.log | grep . | tail -1
 	touch $@
 
 # KEEP_ERRORS across its wrap, on a bench of its own that presets the counter through the hierarchy,
@@ -153,13 +172,13 @@ signoff-design-engine:
 CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci:
 	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(CI_SIDE_THREADS) signoff-design-slice \
-		keep-errors-wrap place-slice equivalence-slice-placed early-slice early-engine check-floorplan
+		keep-errors-wrap builder-bench place-slice equivalence-slice-placed early-slice early-engine check-floorplan
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides. The hand-off
 # comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle keep-errors-wrap netlist-shares scan-shift flat-timing worst-paths power-ratios \
+	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares scan-shift flat-timing worst-paths power-ratios \
 	power-table pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
@@ -175,6 +194,8 @@ four-state:
 	sh scripts/four_state.sh
 sram-idle:
 	sh scripts/sram_idle.sh
+sram-edges:
+	sh scripts/sram_edges.sh
 netlist-shares: layout-slice-final layout-engine-final
 	$(PYTHON) scripts/netlist_shares.py $(SLICE_RESULTS)/6_final.v --top enc_slice
 	$(PYTHON) scripts/netlist_shares.py $(ENGINE_RESULTS)/6_final.v --top enc_engine

@@ -118,7 +118,10 @@ Bench                              What it checks
 =================================  ==========================================================
 ``tb/unit/enc_builder_tb.sv``      every table word, the coder, the symbol and the build
                                    time of 62 histograms against the model, longest build
-                                   1,745 cycles (limit 2,000)
+                                   1,745 cycles (limit 2,000), every register-file read
+                                   against a copy of the files (38,449 reads, 9,839 of them
+                                   meeting a write of the same word on one edge), and one
+                                   gated clock on both pins of each file
 ``tb/unit/enc_back_tb.sv``         every frame word of 40 blocks against the model at one,
                                    two and three lanes, with random grant and credit rates
 ``tb/unit/enc_histogram_tb.sv``    counts with repeats at distances 1 to 4 against a plain
@@ -128,6 +131,15 @@ Bench                              What it checks
 ``tb/unit/enc_axil_unit_tb.sv``    AXI4-Lite port and registers, both resets alone
 ``tb/unit/enc_engine_unit_tb.sv``  dispatch and merge with a behavioural slice
 =================================  ==========================================================
+
+The register-file checks of the builder bench were seen to fail on two copies
+of ``rtl/enc_regfile_64x64.v`` with a gate for each pin, the read clock enabled
+by ``ren`` and the write clock by ``wen``. With the read clock 20 ps behind the
+write clock, 3,826 reads that met a write of the same word returned the new
+word, and 51 of the 62 cases ended with a wrong table word, coder or symbol.
+Without the delay every read returned the old word, as in any zero-delay
+simulation, but the two pins of file 0 rose apart in 12,340 cycles. A copy of
+the builder that never writes the files fails the count of same-edge reads.
 
 Own checks
 ----------
@@ -140,7 +152,12 @@ the two sign-off runs. Each was seen to fail on a doctored copy of its input.
 Check                             Target                                        Seen failing on
 ================================  ============================================  ==========================================
 ``scripts/four_state.sh``         no control output unknown after power-up      an RTL copy without a reset on a valid
-``scripts/sram_idle.sh``          no SRAM enable asserted in an idle slice      an RTL copy with a code-table enable held
+``scripts/sram_idle.sh``          no SRAM enable asserted and no SRAM clock     an RTL copy with a code-table enable held,
+                                  edge in an idle slice                         a copy with ungated SRAMs and the slice
+                                                                                clock gate held open
+``scripts/sram_edges.sh``         every SRAM clock edge an access, at full      the ungated SRAM wrapper of ``c5fe001``,
+                                  load and in the idle engine                   an ungated register file, a register-file
+                                                                                gate that drops writes
 ``scripts/netlist_shares.py``     92% of flops gated, at most 25% SLVT          an ungated and an all-SLVT netlist copy
 ``scripts/check_floorplan.py``    utilization, channels, pins, chains, layers   a layout copy with a scan input on a D pin
 ``scripts/bump_sources.py``       bump sources on their rail's strap            a source moved off its strap

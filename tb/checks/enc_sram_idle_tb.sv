@@ -129,6 +129,39 @@ module enc_sram_idle_tb;
     return {prefix, $sformatf("gen_histogram[%0d].u_histogram.u_file.u_macro.wen_in", pin - 12)};
   endfunction
 
+  // macro clock pins in the same order, rclk of the histogram files at 10 and 11
+  // and wclk at 12 and 13
+
+  wire [ENABLES-1:0] clock [8];
+  wire [31:0] rises [8][ENABLES];
+
+  for (genvar index = 0; index < 8; index++) begin : gen_slice_clocks
+    for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_clocks
+      assign clock[index][bank] = dut.gen_slice[index].u_slice.u_input_buffer.gen_bank[bank].u_sram.u_macro.clk;
+    end
+    for (genvar lane = 0; lane < 2; lane++) begin : gen_lane_clocks
+      assign clock[index][4 + lane] = dut.gen_slice[index].u_slice.u_back.gen_lane[lane].u_code_table.u_memory.u_macro.clk;
+      assign clock[index][6 + 2 * lane] = dut.gen_slice[index].u_slice.u_back.gen_lane[lane].u_output_buffer.gen_half[0].u_memory.u_macro.clk;
+      assign clock[index][7 + 2 * lane] = dut.gen_slice[index].u_slice.u_back.gen_lane[lane].u_output_buffer.gen_half[1].u_memory.u_macro.clk;
+      assign clock[index][10 + lane] = dut.gen_slice[index].u_slice.gen_histogram[lane].u_histogram.u_file.u_macro.rclk;
+      assign clock[index][12 + lane] = dut.gen_slice[index].u_slice.gen_histogram[lane].u_histogram.u_file.u_macro.wclk;
+    end
+    for (genvar pin = 0; pin < ENABLES; pin++) begin : gen_pin_rises
+      int count = 0;
+      always @(posedge clock[index][pin])
+        count++;
+      assign rises[index][pin] = count;
+    end
+  end
+
+  function automatic string clock_name(int index, int pin);
+    string name;
+    name = pin_name(index, pin);
+    if (pin < 10)
+      return {name.substr(0, name.len() - 7), ".clk"};
+    return {name.substr(0, name.len() - 8), pin < 12 ? ".rclk" : ".wclk"};
+  endfunction
+
   // results, one entry per check
 
   string names [$];
@@ -153,6 +186,9 @@ module enc_sram_idle_tb;
   bit [7:0] used = '0;
   int asserted [8];
   int active [8];
+  int edges [8];
+  int clocked [8];
+  int seen [8][ENABLES];
 
   always @(negedge clk) begin
     for (int index = 0; index < 8; index++) begin
@@ -163,9 +199,17 @@ module enc_sram_idle_tb;
       if (quiet[index]) begin
         if (enable[index] !== '0)
           asserted[index]++;
-        for (int pin = 0; pin < ENABLES; pin++)
+        for (int pin = 0; pin < ENABLES; pin++) begin
           check($sformatf("%s, slice %0d pin %0d low", window[index], index, pin), enable[index][pin] === 1'b0,
                 $sformatf("(%s is %b)", pin_name(index, pin), enable[index][pin]));
+          check($sformatf("%s, slice %0d clock %0d still", window[index], index, pin), rises[index][pin] == seen[index][pin],
+                $sformatf("(%0d edges on %s)", rises[index][pin] - seen[index][pin], clock_name(index, pin)));
+          edges[index] += rises[index][pin] - seen[index][pin];
+        end
+      end
+      for (int pin = 0; pin < ENABLES; pin++) begin
+        clocked[index] += rises[index][pin] - seen[index][pin];
+        seen[index][pin] = rises[index][pin];
       end
     end
   end
@@ -286,16 +330,19 @@ module enc_sram_idle_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
     quiet = 8'h00;
     for (int index = 0; index < 8; index++)
-      $display("idle engine: slice %0d enables asserted in %0d of %0d cycles", index, asserted[index], IDLE_CYCLES);
+      $display("idle engine: slice %0d enables asserted in %0d of %0d cycles, %0d clock edges", index, asserted[index],
+               IDLE_CYCLES, edges[index]);
 
     // slice 0 busy beside seven idle slices
     write_register(ADDRESS_CTRL, 32'h0000_0001);
     for (int index = 1; index < 8; index++) begin
       window[index] = "slice 0 busy";
       asserted[index] = 0;
+      edges[index] = 0;
     end
     used = '0;
     active[0] = 0;
+    clocked[0] = 0;
     quiet = 8'hfe;
     send_block(4096, 7);
     send_block(1500, 11);
@@ -306,18 +353,22 @@ module enc_sram_idle_tb;
     end
     check("two frames out", frames == 2, $sformatf("(%0d frames)", frames));
     check("slice 0 used its SRAMs", used[0]);
-    $display("slice 0 busy: slice 0 enables asserted in %0d cycles", active[0]);
+    check("slice 0 clocked its SRAMs", clocked[0] > 0);
+    $display("slice 0 busy: slice 0 enables asserted in %0d cycles, %0d clock edges", active[0], clocked[0]);
     wait_status(32'h0000_0101, "slice 0 idle again");
     for (int index = 1; index < 8; index++)
-      $display("slice 0 busy: slice %0d enables asserted in %0d cycles", index, asserted[index]);
+      $display("slice 0 busy: slice %0d enables asserted in %0d cycles, %0d clock edges", index, asserted[index],
+               edges[index]);
 
     // slice 0 idle again
     window[0] = "slice 0 idle again";
     asserted[0] = 0;
+    edges[0] = 0;
     quiet = 8'hff;
     repeat (AFTER_CYCLES) @(negedge clk);
     quiet = 8'h00;
-    $display("slice 0 idle again: enables asserted in %0d of %0d cycles", asserted[0], AFTER_CYCLES);
+    $display("slice 0 idle again: enables asserted in %0d of %0d cycles, %0d clock edges", asserted[0], AFTER_CYCLES,
+             edges[0]);
 
     passed = 0;
     failures = 0;

@@ -8,6 +8,7 @@ module enc_builder_tb #(
   localparam int RECORD_WORDS = 1 + 64 + 64 + 256;
   localparam int MAX_CASES = 2048;
   localparam int BUDGET = 2000;
+  localparam int WATCHDOG = 20000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -51,6 +52,7 @@ module enc_builder_tb #(
   int           longest = 0;
   int           longest_case = -1;
   bit           in_build = 1'b0;
+  int           build_delay = 0;
 
   always #5 clk = ~clk;
 
@@ -101,17 +103,39 @@ module enc_builder_tb #(
     .table_wdata (table_wdata)
   );
 
+  // file ports as the macros see them
+  wire [FILES-1:0]    file_ren;
+  wire [FILES*6-1:0]  file_raddr;
+  wire [FILES-1:0]    file_wen;
+  wire [FILES*6-1:0]  file_waddr;
+  wire [FILES*64-1:0] file_wdata;
+  wire [FILES*64-1:0] file_wmask;
+  wire [FILES-1:0]    file_rclk;
+  wire [FILES-1:0]    file_wclk;
+
   for (genvar file = 0; file < FILES; file++) begin : gen_file
+    assign file_ren[file] = bench_own ? bench_ren : rf_ren[file];
+    assign file_raddr[file*6 +: 6] = bench_own ? bench_raddr : rf_raddr[file*6 +: 6];
+    assign file_wen[file] = bench_own ? bench_wen : rf_wen[file];
+    assign file_waddr[file*6 +: 6] = bench_own ? bench_waddr : rf_waddr[file*6 +: 6];
+    assign file_wdata[file*64 +: 64] = bench_own ? bench_wdata[file*64 +: 64] : rf_wdata[file*64 +: 64];
+    assign file_wmask[file*64 +: 64] = bench_own ? {64{1'b1}} : rf_wmask[file*64 +: 64];
+
     enc_regfile_64x64 u_file (
-      .clk   (clk),
-      .ren   (bench_own ? bench_ren : rf_ren[file]),
-      .raddr (bench_own ? bench_raddr : rf_raddr[file*6 +: 6]),
-      .rdata (rf_rdata[file*64 +: 64]),
-      .wen   (bench_own ? bench_wen : rf_wen[file]),
-      .waddr (bench_own ? bench_waddr : rf_waddr[file*6 +: 6]),
-      .wdata (bench_own ? bench_wdata[file*64 +: 64] : rf_wdata[file*64 +: 64]),
-      .wmask (bench_own ? {64{1'b1}} : rf_wmask[file*64 +: 64])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (1'b0),
+      .ren     (file_ren[file]),
+      .raddr   (file_raddr[file*6 +: 6]),
+      .rdata   (rf_rdata[file*64 +: 64]),
+      .wen     (file_wen[file]),
+      .waddr   (file_waddr[file*6 +: 6]),
+      .wdata   (file_wdata[file*64 +: 64]),
+      .wmask   (file_wmask[file*64 +: 64])
     );
+
+    assign file_rclk[file] = u_file.u_macro.rclk;
+    assign file_wclk[file] = u_file.u_macro.wclk;
   end
 
   task automatic fail(input string message);
@@ -137,6 +161,153 @@ module enc_builder_tb #(
       write_count[table_addr] <= write_count[table_addr] + 1;
     end
   end
+
+  // read data against a shadow of every file word
+  // A read returns the word as it was before any write of the same edge. The
+  // shadow is written from the ports at the bench clock, so it does not follow
+  // a macro clock pin that arrives early or late.
+  logic [63:0]    shadow [FILES][64];
+  bit             shadow_known [FILES][64];
+  logic [63:0]    expected_read [FILES];
+  bit [FILES-1:0] read_pending = '0;
+  bit [FILES-1:0] read_same_edge = '0;
+  int             reads_checked [FILES];
+  int             same_edge [FILES];
+  int             wrong_reads [FILES];
+  int             wrong_same_edge [FILES];
+  int             read_errors = 0;
+
+  always @(posedge clk) begin
+    for (int file = 0; file < FILES; file++) begin
+      automatic logic [5:0] raddr = file_raddr[file*6 +: 6];
+      automatic logic [5:0] waddr = file_waddr[file*6 +: 6];
+      automatic logic [63:0] mask = file_wmask[file*64 +: 64];
+      read_pending[file] = rst_n && file_ren[file] && shadow_known[file][raddr];
+      read_same_edge[file] = read_pending[file] && file_wen[file] && waddr == raddr;
+      if (file_ren[file])
+        expected_read[file] = shadow[file][raddr];
+      if (file_wen[file]) begin
+        shadow[file][waddr] = (shadow[file][waddr] & ~mask) | (file_wdata[file*64 +: 64] & mask);
+        shadow_known[file][waddr] = shadow_known[file][waddr] || mask == {64{1'b1}};
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int file = 0; file < FILES; file++) begin
+      if (read_pending[file]) begin
+        checks++;
+        reads_checked[file]++;
+        if (read_same_edge[file])
+          same_edge[file]++;
+        if (rf_rdata[file*64 +: 64] !== expected_read[file]) begin
+          read_errors++;
+          wrong_reads[file]++;
+          if (read_same_edge[file])
+            wrong_same_edge[file]++;
+          if (read_errors <= 10)
+            fail($sformatf("file %0d word %0d read %h at edge %0d, expected %h%s", file, file_raddr[file*6 +: 6],
+                           rf_rdata[file*64 +: 64], edge_count - 1, expected_read[file],
+                           read_same_edge[file] ? ", the word before the write of the same edge" : ""));
+          else
+            failures++;
+        end
+      end
+    end
+  end
+
+  // macro clock pins
+  // Both pins of a file carry one gated clock. An edge on either pin must come
+  // with a read or a write request, or with reset, and the other pin must rise
+  // with it.
+  bit [FILES-1:0] request = '0;
+  bit [FILES-1:0] rclk_rose = '0;
+  bit [FILES-1:0] wclk_rose = '0;
+  int             rclk_edges [FILES];
+  int             wclk_edges [FILES];
+  int             requests [FILES];
+  int             pins_apart [FILES];
+  int             spare_edges [FILES];
+  int             lone_edges [FILES];
+  int             first_pins_apart [FILES];
+  int             first_spare_edge [FILES];
+  int             first_lone_edge [FILES];
+
+  always @(posedge clk)
+    for (int file = 0; file < FILES; file++)
+      request[file] = file_ren[file] | file_wen[file] | !rst_n;
+
+  for (genvar file = 0; file < FILES; file++) begin : gen_clock_watch
+    always @(posedge file_rclk[file]) begin
+      rclk_rose[file] = 1'b1;
+      rclk_edges[file]++;
+    end
+
+    always @(posedge file_wclk[file]) begin
+      wclk_rose[file] = 1'b1;
+      wclk_edges[file]++;
+    end
+
+    always @(posedge file_rclk[file] or negedge file_rclk[file] or posedge file_wclk[file] or negedge file_wclk[file])
+      if (file_rclk[file] !== file_wclk[file]) begin
+        if (pins_apart[file] == 0)
+          first_pins_apart[file] = edge_count;
+        pins_apart[file]++;
+      end
+  end
+
+  always @(negedge clk) begin
+    for (int file = 0; file < FILES; file++) begin
+      if (request[file])
+        requests[file]++;
+      if ((rclk_rose[file] || wclk_rose[file]) && !request[file]) begin
+        if (spare_edges[file] == 0)
+          first_spare_edge[file] = edge_count - 1;
+        spare_edges[file]++;
+      end
+      if (rclk_rose[file] != wclk_rose[file]) begin
+        if (lone_edges[file] == 0)
+          first_lone_edge[file] = edge_count - 1;
+        lone_edges[file]++;
+      end
+      rclk_rose[file] = 1'b0;
+      wclk_rose[file] = 1'b0;
+    end
+  end
+
+  task automatic check_files();
+    int total;
+    total = 0;
+    for (int file = 0; file < FILES; file++) begin
+      $display("file %0d: %0d reads checked, %0d of them with a write of the same word on the edge, %0d and %0d wrong",
+               file, reads_checked[file], same_edge[file], wrong_reads[file], wrong_same_edge[file]);
+      $display("file %0d: rclk %0d and wclk %0d edges, %0d cycles with ren, wen or reset", file, rclk_edges[file],
+               wclk_edges[file], requests[file]);
+      total += same_edge[file];
+      checks += 3;
+      if (pins_apart[file] != 0)
+        fail($sformatf("file %0d: rclk and wclk differ %0d times, first at edge %0d", file, pins_apart[file],
+                       first_pins_apart[file]));
+      if (spare_edges[file] != 0)
+        fail($sformatf("file %0d: macro clock rose in %0d cycles without ren, wen or reset, first at edge %0d", file,
+                       spare_edges[file], first_spare_edge[file]));
+      if (lone_edges[file] != 0)
+        fail($sformatf("file %0d: one clock pin rose without the other in %0d cycles, first at edge %0d", file,
+                       lone_edges[file], first_lone_edge[file]));
+    end
+    checks++;
+    if (total == 0)
+      fail("no read met a write of the same word on one edge");
+  endtask
+
+  // a build that never ends would hang the run
+  always @(negedge clk)
+    if (in_build && edge_count - start_edge > build_delay + WATCHDOG) begin
+      fail($sformatf("no done %0d cycles after the start", edge_count - start_edge));
+      check_files();
+      $display("%0d passed, %0d failed", checks - failures, failures);
+      $fatal(1, "enc_builder_tb failed");
+    end
 
   // the second image is shared out between the files after the first
   task automatic load_files(input int base);
@@ -205,6 +376,7 @@ module enc_builder_tb #(
     mode <= header[14:13];
     busy_lanes <= header[16:15];
     tables_free <= (delay == 0);
+    build_delay = delay;
     in_build = 1'b1;
     @(negedge clk);
     start <= 1'b0;
@@ -282,6 +454,7 @@ module enc_builder_tb #(
     for (int index = 0; index < total; index++)
       run_case(index);
 
+    check_files();
     $display("enc_builder_tb: LANES %0d, %0d cases, longest build %0d cycles (case %0d), budget %0d", LANES, total, longest,
              longest_case, BUDGET);
     $display("%0d passed, %0d failed", checks - failures, failures);
