@@ -6,7 +6,10 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. A second
 review of the plan added the R2 rows, a reading of the first signed-off
 layout (run 014) the R3 rows, a reading of release 1.0 the R4 rows, and the
-KEEP_ERRORS ECO of release 1.1 the ECO rows. Each row gives the failing case, its
+KEEP_ERRORS ECO of release 1.1 the ECO rows. The low-power revision (release
+2.0) brought the LP rows, found in its plan before the design changed, and the
+LPR rows, found by one more review of the changed plan against the
+requirements alone. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. The status of each test
 is kept in :doc:`verification`.
 
@@ -243,3 +246,111 @@ is kept in :doc:`verification`.
        to the AO21 stage that now enters their D pins.
      - None. The paths stay above the engine's worst path (+47.8 ps).
      - ``make eco-paths`` fails on any negative slack of a touched path.
+   * - LP-1
+     - serious
+     - A register file's ``rclk`` and ``wclk``, gated apart by read and
+       write, get their own insertion delays. Where ``wclk`` arrives first,
+       the builder's same-edge read and clear returns the cleared word and
+       the frame is wrong. Zero-delay simulation and the Liberty miss it.
+     - One gate per register file, enabled by read or write, and one net on
+       both pins. The tree builder buffers the two pins apart, so the flow
+       joins them on one net after the tree is built.
+     - ``make builder-bench`` (every read against a copy of the files, 9,839
+       same-edge reads, one clock on both pins), ``make memory-gates``, and
+       the sign-off's timing of both pins on one net.
+   * - LP-2
+     - moderate
+     - Eight slices at 29.7 mW give 8 x 29.7 + 8.28 = 245.9 mW, above the
+       engine's 243.0 mW, and the standard-cell baseline was release 1.0's.
+     - Slice goal 29.3 mW, (243.0 - 8.3) / 8. Baseline 89.39 mW (release
+       1.1).
+     - ``goals`` of both levels' sign-off.
+   * - LP-3
+     - moderate
+     - The Liberty-based cut comes from the kit's placeholder SRAM clock
+       energy alone and is zero on the specification's SRAM basis.
+     - Standard-cell targets of their own, 10% below release 1.1, and every
+       record gives both SRAM bases.
+     - ``make power-ratios`` and ``make power-breakdown`` before and after.
+   * - LP-4
+     - moderate
+     - ICGx1 gives about 268 ps of transition at a 25 fF SRAM clock pin at
+       SS (limit 227 ps), and the branch delay comes off every request path
+       to the gate's enable.
+     - ``enc_memory_clock_gate`` with a stronger gate, which the tree may
+       size down behind a clock buffer. The request paths were budgeted at
+       60 to 130 ps against release 1.1's worst of +194.5 ps.
+     - ``electrical`` and ``slack`` of the slice's sign-off, and ``make
+       memory-gates`` (worst request path and branch delay of each gate).
+   * - LPR-1
+     - serious
+     - The expected gains (0.75 mW a slice and nothing in the engine's own
+       9.97 mW) leave the slice near 9.1 mW and the engine near 82.8 mW,
+       above 8.9 and 80.4 mW.
+     - Each change is measured as it lands, and a target that three
+       attempts miss stays listed with its figure and cause.
+     - ``make power-ratios`` on each trial layout (runs 022 to 024).
+   * - LPR-2
+     - moderate
+     - The sign-off power goals have no stated basis, and eight slices on
+       the slice goal plus the engine's 9.97 mW exceed 243.0 mW.
+     - The goals are the specification's and locked. Sign-off power is the
+       sign-off's power check of each level on the kit's Liberty, with the
+       testbench's full-load workload, and is recorded beside the
+       standard-cell figures on both SRAM bases.
+     - ``goals`` of both levels' sign-off.
+   * - LPR-3
+     - moderate
+     - A valid-qualified load saves power only where synthesis makes it a
+       clock gate, and more small gates lengthen the trunk.
+     - Synthesis maps every load enable to a gate (the gating share is
+       checked), the merge gate hangs beside the builder's gate on the
+       slice's own clock, and the breakdown is repeated on the release.
+     - ``make netlist-shares`` and ``make power-breakdown`` on release 2.0.
+   * - LPR-4
+     - moderate
+     - The trial's request slack (+62.9 ps) is 42 ps below release 1.1's
+       slack at the macro less the branch delay, and the reset term of the
+       enable meets the same early clock.
+     - The gate's own setup at SS is larger than the macro pin's, which
+       explains the rest. Reset and ``scan_en`` reach the enables without
+       any exception in ``func``.
+     - ``slack`` of the slice's sign-off at SS with 5% OCV, and ``make
+       memory-gates``.
+   * - LPR-5
+     - moderate
+     - Joining the register file's clock nets after the tree is built puts
+       two pins on one buffer and moves that branch, and a later repair
+       could split the net again.
+     - The join keeps the read pin's buffer (BUFx16f or BUFx24), whose
+       load rises by one pin. Slew, skew and hold are judged on the routed
+       slice.
+     - ``electrical``, ``clocks`` and ``slack`` of the slice's sign-off, and
+       ``make memory-gates``, which fails unless both pins of each file are
+       on one net.
+   * - LPR-6
+     - moderate
+     - The package-merge gate may close while the unit still has to clear
+       or hand over state, so a later block starts from stale state.
+     - The gate is open at ``merge_start`` (the clear), in the merge phase
+       and while reads drain. On the release RTL the merge's outputs never
+       changed outside that window in 52,521 checked cycles of the
+       ``workload``, ``merge`` and ``mixed`` runs.
+     - ``make builder-bench`` (62 builds back to back), every engine bench
+       run, and the mutants of both levels.
+   * - LPR-7
+     - minor
+     - Hold at the gated SRAMs rests on typical-only SRAM views, and the
+       branch behind the gate scales with the corner unlike the registers.
+     - Unchanged rule: the SRAM arcs are derated by 10% and hold is judged
+       at SS, TT and FF.
+     - ``slack`` of the slice's sign-off at every corner.
+   * - LPR-8
+     - minor
+     - Scan cannot observe a stuck SRAM gate enable, and opening the SRAM
+       gates in ``shift`` lets the macros take reads and writes while
+       shifting.
+     - The requirement keeps every gate open in ``shift``. A stuck enable
+       is left to the memory tests of the chip, and is listed as a
+       weakness in :doc:`verification`.
+     - None.

@@ -4,7 +4,8 @@ import argparse
 import csv
 import sys
 
-COLUMNS = ["gate", "cell", "enable_slack_ps", "gate_clock_ps", "memory_clock_ps", "branch_ps", "memory_slew_ps"]
+COLUMNS = ["gate", "cell", "enable_slack_ps", "gate_clock_ps", "memory_clock_ps", "branch_ps", "memory_slew_ps",
+           "clock_pins", "clock_nets"]
 
 
 def main():
@@ -41,6 +42,8 @@ def main():
             slack = float(row["enable_slack_ps"])
             branch = float(row["branch_ps"])
             slew = float(row["memory_slew_ps"])
+            pins = int(row["clock_pins"])
+            nets = int(row["clock_nets"])
         except ValueError:
             print(f"FAIL {row['gate']}: unreadable figures {row}")
             failed += 1
@@ -49,6 +52,11 @@ def main():
         problems = []
         if slack < 0:
             problems.append(f"enable misses setup by {-slack:.1f} ps")
+        expected = 2 if ".u_file." in row["gate"] else 1
+        if pins != expected:
+            problems.append(f"{pins} clock pins found on the macro, {expected} expected")
+        if nets != 1:
+            problems.append(f"the macro's clock pins are on {nets} nets")
         if slew > args.slew_limit_ps:
             problems.append(f"clock transition {slew:.1f} ps above {args.slew_limit_ps:.0f} ps")
         if problems:
