@@ -43,3 +43,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,d51fba0,engine,final,48.2,0,22.6,11,0,3677.1,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 30 with the lock check passed; figures equal to run 019
 020,d51fba0,engine_eco,final,47.8,0,17.1,13,0,3715.0,make signoff repeated from a clean checkout on a new host; SIGNOFF PASS 31 with lock passed; frozen 345 added 0 moved 662 rerouted; own checks 33 passed 0 failed in 8789 s
 021,f9d92f6,engine_eco,power breakdown,,,,,,,release 1.1 at TT full load: standard cells 89.391 mW (clock network 33.51 + register clock pins 21.16); SRAM 332.79 mW Liberty / 47.43 mW spec. (est.); builder gate 14.50 mW over the engine
+022,2415da1,slice,final,17.2,0,9.3,0,,,release 2.0 trial 1: SRAM clock gates only; flow figures; signoff --only power power_mw 21.382 (was 45.71)
+022,2415da1,engine,final,82.0,0,12.9,0,,,release 2.0 trial 1: standard cells 86.126 mW at TT full load (89.391); SRAM Liberty 138.14 mW (est.); rclk and wclk on two nets (fixed after)
+023,2415da1,slice,final,22.6,0,9.8,0,,,tree with BUFx4f/BUFx6f/BUFx8 only: eight slices 75.77 mW against 75.94 mW on run 022's activity; not kept
+024,e73687c,slice,final,19.5,0,6.3,0,,8150.4,release 2.0 trial 3: merge gate and valid-qualified loads; signoff --only timing and structure 17 passed
+024,e73687c,engine,final,73.7,0,19.0,0,,3730.9,release 2.0 trial 3: standard cells 78.720 mW (target 80.4), slices 8.620 mW mean (8.9); idle 3.68% two-slice 27.60%; electrical slew and chain-head crossing failed (fixed after)
