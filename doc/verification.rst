@@ -334,3 +334,25 @@ run is one of the bench's runs at both levels, which the sign-off's coverage
 and mutants therefore run too, and the wrap bench is
 ``tb/checks/enc_keep_errors_wrap_tb.sv``, which ``make keep-errors-wrap`` runs
 on ``rtl/`` in ``make ci`` and ``make signoff``.
+
+Release 2.0
+-----------
+
+The low-power revision changes clocking and load enables alone, so every
+bench of release 1.1 must still pass with exact frames, and three checks test
+the new clocking. ``make builder-bench`` holds every register-file read to a
+copy of the files, including 9,839 reads that meet a write of the same word on
+one edge, and requires one gated clock on both pins of each file (LP-1).
+``make sram-edges`` requires every SRAM clock edge to be an access at full
+load and in the idle engine. ``make memory-gates`` times the request into each
+SRAM gate at SS on the routed slice and requires both pins of each register
+file on one net. Before the package-merge got its own gate, a monitor on the
+release RTL found that the merge's outputs never changed outside its phase,
+its clear and the drain of its reads, in 52,521 checked cycles of the
+``workload``, ``merge`` and ``mixed`` runs.
+
+Two weaknesses remain. Scan cannot observe an SRAM gate's enable, because
+only a macro sits behind the gate, so a stuck enable is found by function and
+memory tests alone. And every gate is open in ``shift``, as the plan requires,
+so the macros take reads and writes while the chains shift, and their contents
+are lost across a scan test.
