@@ -49,7 +49,7 @@ export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
-export STREAM_CELL_ROWS = 3
+export STREAM_CELL_ROWS = 5
 export STREAM_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
 export STREAM_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_R
 
@@ -59,6 +59,8 @@ export SCAN_BAND_UM = 5.4
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+# chains start on flops of the core clock
+export CLOCK_PORT = clk
 
 # routing layers: signals to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2

@@ -54,6 +54,59 @@ if {$count < $chains} {
   utl::error FLW 904 "$count scan flops for $chains chains"
 }
 
+# the clock port behind a flop, through gates and buffers
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm != "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# A chain starts on a flop of the main clock. The scan inputs have no setup check in
+# functional mode, so a chain that began on an axil_clk flop left a core_clk to axil_clk
+# crossing without a bound.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  if {[scan_clock_port [lindex $flops $first 2]] == $::env(CLOCK_PORT)} {
+    continue
+  }
+  for {set i [expr {$first + 1}]} {$i <= $last} {incr i} {
+    if {[scan_clock_port [lindex $flops $i 2]] == $::env(CLOCK_PORT)} {
+      set head [lindex $flops $i]
+      lset flops $i [lindex $flops $first]
+      lset flops $first $head
+      puts "scan stitch: chain $chain starts on [[lindex $head 2] getName]"
+      break
+    }
+  }
+  if {[scan_clock_port [lindex $flops $first 2]] != $::env(CLOCK_PORT)} {
+    utl::error FLW 905 "chain $chain has no flop of $::env(CLOCK_PORT)"
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
