@@ -79,6 +79,12 @@ for {set step 0} {$step < 5} {incr step} {
 }
 set width [expr {int(ceil($width / $site_width)) * $site_width}]
 
+# the outline is frozen, so a netlist that has grown keeps the core's width and raises
+# its utilization instead
+if {[info exists ::env(FROZEN_CORE_WIDTH_UM)] && $::env(FROZEN_CORE_WIDTH_UM) ne ""} {
+  set width [expr {round($::env(FROZEN_CORE_WIDTH_UM) * $dbu)}]
+}
+
 set core_area [list [expr {$margin / double($dbu)}] [expr {$margin / double($dbu)}] \
   [expr {($margin + $width) / double($dbu)}] [expr {($margin + $height) / double($dbu)}]]
 set die_area [list 0 0 [expr {(2 * $margin + $width) / double($dbu)}] [expr {(2 * $margin + $height) / double($dbu)}]]

@@ -27,6 +27,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export TARGET_UTILIZATION = 0.54
+# core width of the outline frozen at RTL freeze (die 152.064 x 187.920 um)
+export FROZEN_CORE_WIDTH_UM = 149.904
 export CORE_MARGIN_UM = 1.08
 export COLUMN_GAP_UM = 1.2
 export SOUTH_BAND_UM = 13.0
