@@ -179,7 +179,7 @@ ci:
 # comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
 	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares scan-shift flat-timing worst-paths power-ratios \
-	power-table pictures-routed handoff
+	power-table power-breakdown pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@sh scripts/ci.sh $(SIGNOFF_STEPS)

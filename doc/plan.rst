@@ -425,7 +425,7 @@ slice's plus about 8.3 mW of its own logic. Every other target stays as
 above.
 
 The changes follow from the breakdown of release 1.1 in
-:doc:`power_breakdown` (run 021). The SRAMs draw 332.79 mW of the engine's
+:doc:`power_breakdown_1_1` (run 021). The SRAMs draw 332.79 mW of the engine's
 422.19 mW on the kit's Liberty, and 319.49 mW of that is clock-pin power,
 because every macro sees every clock edge while it is accessed on 6% to 81%
 of cycles. Of the 89.39 mW of standard cells, the clock network takes 33.51

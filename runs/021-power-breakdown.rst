@@ -9,7 +9,8 @@ routed netlists, and ``scripts/power_breakdown.py`` was
 run on its routed netlists, extractions and the full-load activity file. The
 figures equal run 017's power table: 89.39 mW of standard cells and 422.19 mW
 with the SRAMs on the kit's Liberty. The generated tables are
-``doc/power_breakdown.rst`` at this commit. The generator's own checks passed
+``doc/power_breakdown_1_1.rst``, first written as
+``doc/power_breakdown.rst`` at ``f1e8858``. The generator's own checks passed
 25 of 25 (sums by unit and by kind within 0.5% of the timer's total, 100.00%
 of pins annotated, the traced clock network equal to the timer's clock cells),
 and it was seen to fail on a truncated activity file, on an activity file

@@ -89,7 +89,7 @@ The RTL of releases 1.0 and 1.1 was frozen at commit `7e2c0e4`: nothing in
 `rtl/` or `models/` changed after it until release 2.0 took the `KEEP_ERRORS`
 change into `rtl/` (commit `c5fe001`). Release 2.0 then changed the RTL after
 freeze for power, and each change has its reason in the power breakdown of
-release 1.1 (`doc/power_breakdown.rst`, run 021), from which the plan derives
+release 1.1 (`doc/power_breakdown_1_1.rst`, run 021), from which the plan derives
 it (`doc/plan.rst`, Low-power revision): the SRAM wrappers' clock gates and the
 read registers loaded after a read (`2415da1`), and the package-merge's gate
 and the builder's valid-qualified loads (`e73687c`). The RTL of release 2.0 is
