@@ -170,7 +170,7 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, runs the `KEEP_ERRORS` wrap bench, places the slice (through detailed
+levels, runs the `KEEP_ERRORS` wrap bench and the builder unit bench, places the slice (through detailed
 placement, which the pin keep-out check needs), proves the globally placed
 netlist equal to the RTL, runs `signoff run --early` at both levels, and
 checks the floorplan and scan targets. The engine's mutants take most of the
@@ -180,7 +180,10 @@ which also ran release 1.1's ECO engine in two more lanes, took 1,235 s
 (9 passed), beside a DRC run.
 Other targets: `make bench` (every bench run), `make keep-errors-wrap` (the
 wrap bench `tb/checks/enc_keep_errors_wrap_tb.sv` on `rtl/`, see
-`tb/README.rst`), `make model-check`, `make synth-slice synth-engine`,
+`tb/README.rst`), `make builder-bench` (the builder against the model, with
+the register files' same-edge read), `make sram-edges` (every SRAM clock edge
+an access), `make memory-gates` (the request paths into the SRAM clock gates),
+`make power-breakdown`, `make model-check`, `make synth-slice synth-engine`,
 `make place-engine`, `make handoff` and `make signoff`, which takes both
 levels from a clean checkout to GDS, runs the whole sign-off at each and then
 the project's own checks, the wrap bench, the power table, IR maps and
