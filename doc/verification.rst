@@ -356,3 +356,27 @@ only a macro sits behind the gate, so a stuck enable is found by function and
 memory tests alone. And every gate is open in ``shift``, as the plan requires,
 so the macros take reads and writes while the chains shift, and their contents
 are lost across a scan test.
+
+The sign-off's draw of mutants on release 2.0's RTL caught 26 of 30 at the
+slice (control 19 of 20) and 28 of 30 at the engine (control 16 of 20), in
+the CI dry run of ``16846f0``. The engine's survivors are release 1.1's at
+shifted numbers (4, 5, 93, 94, 103 and 109 for 4, 5, 93, 94, 101 and 107
+above). Of the slice's, 19 and 97 are the kinds of 18 and 96 above (an
+output-register gate of the input buffer open after reset, lane 1's slot
+register loaded every cycle), and two fall in the new SRAM gates:
+
+======  ==============================================================  ================================
+Mutant  Change                                                          Test that catches it
+======  ==============================================================  ================================
+16      ``scan_en`` stuck at 1 at the gate of an output-buffer SRAM     ``make sram-edges``: 22,092 clock
+                                                                        edges for 1,542 accesses
+29      ``~rst_n`` inverted in an SRAM gate's enable, so the gate       ``make sram-edges``: 22,092 clock
+        stays open after reset                                          edges for 2,434 accesses
+30      the histogram gate's clock inverted, so the histogram's         none: timing alone, as the
+        registers take the falling edge                                 survivors above
+======  ==============================================================  ================================
+
+Both SRAM-gate mutants leave every frame and SRAM enable as before, so the
+locked bench cannot see them. ``make sram-edges`` was run on scratch copies of
+``rtl/`` carrying each change (for 16 on both output-buffer gates of lane 1,
+for 29 on every SRAM gate) and failed on both.
