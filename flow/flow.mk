@@ -79,7 +79,8 @@ $(SLICE_LAYOUT)/floorplan.inputs: $(SLICE_LAYOUT)/floorplan.sum
 	touch $@
 
 $(SLICE_LAYOUT)/place.sum: FORCE
-	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl slice_pins.tcl place_repair.tcl))
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl slice_pins.tcl frozen_pins.tcl place_repair.tcl) \
+		doc/pins/slice.csv)
 $(SLICE_LAYOUT)/place.inputs: $(SLICE_LAYOUT)/place.sum
 	rm -f $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
@@ -99,8 +100,8 @@ $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 	touch $@
 
 $(ENGINE_LAYOUT)/place.sum: FORCE
-	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl engine_port_buffers.tcl \
-		place_repair.tcl))
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl frozen_pins.tcl \
+		engine_port_buffers.tcl place_repair.tcl) doc/pins/engine.csv)
 $(ENGINE_LAYOUT)/place.inputs: $(ENGINE_LAYOUT)/place.sum
 	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@

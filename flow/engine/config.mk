@@ -46,6 +46,7 @@ export IO_PLACER_V = M5
 export STREAM_PINS_PER_GAP = 2
 export SIDE_PIN_MARGIN_UM = 10
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
+export FROZEN_PINS = $(PROJECT_DIR)/doc/pins/engine.csv
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl

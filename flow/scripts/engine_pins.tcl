@@ -116,3 +116,5 @@ set y1 [expr {max($die_y1, $spine_y1 - $::env(SIDE_PIN_MARGIN_UM))}]
 set y2 [expr {min([$die yMax] / double($dbu), $spine_y2 + $::env(SIDE_PIN_MARGIN_UM))}]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $y1 $y2]
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $y1 $y2]
+
+source $::env(LAYOUT_SCRIPTS)/frozen_pins.tcl

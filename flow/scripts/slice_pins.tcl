@@ -29,3 +29,5 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $inputs -region [format "bottom:%.3f-%.3f" [expr {$x1 + 1}] [expr {$middle - 1}]]
 set_io_pin_constraint -pin_names $outputs -region [format "bottom:%.3f-%.3f" [expr {$middle + 1}] [expr {$x2 - 1}]]
 set_io_pin_constraint -pin_names $others -region bottom:*
+
+source $::env(LAYOUT_SCRIPTS)/frozen_pins.tcl

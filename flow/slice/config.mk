@@ -50,6 +50,7 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/slice_grid.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/slice_pins.tcl
+export FROZEN_PINS = $(PROJECT_DIR)/doc/pins/slice.csv
 export DONT_BUFFER_PORTS = 1
 
 # scan
