@@ -8,7 +8,10 @@ power and IR drop, scan, and the views that ``make handoff`` writes.
 Its figures are those of release 1.0, commit ``5e47f96``: ``make signoff``
 from a clean checkout and ``signoff run --release`` at both levels, all
 passing (run 017, ``runs/017-make-signoff.rst``), unless a figure names
-another run.
+another run. Release 2.0 keeps the outline, the pins, the clocks and resets,
+the supplies and the scan ports, and changes power alone; its figures are in
+``README.md`` and ``runs/025-make-signoff.rst``, and the section on power
+below says what changed.
 
 Outline
 -------
@@ -116,6 +119,16 @@ The slice's sign-off run measures ``gen_slice[0]`` over the whole
 SRAM power in Liberty and 7.79 mW is standard cells. At the engine the
 sign-off command counts every slice at 45.71 mW and gives 374.0 mW in all
 (run 017).
+
+Since release 2.0 each SRAM wrapper gates its macro's clock with the access
+of the same cycle, so a macro sees a clock edge only when it is read or
+written, while the core reset is asserted, and in scan shift. Both clock pins
+of a register file are driven by one gated net. In ``shift`` every gate is
+open, so the macros take reads and writes from whatever the chains hold, and
+their contents are not kept across a scan test. The power table above is
+written by ``make signoff`` and holds release 2.0's runs (run 025), while the
+figures in the paragraphs between it and this one are release 1.0's (run
+017).
 
 Static IR drop
 --------------
