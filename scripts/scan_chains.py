@@ -61,11 +61,12 @@ class Tracer:
                     continue
                 if master.startswith("SDF") and pin == "SI":
                     found.append(("flop", instance, master, inverted))
-                elif re.match(r"(BUF|HB|INV)", master) and cell.pins.get(pin, {}).get("direction") == "INPUT":
+                # timing repair may also use the kit's large clock inverters (CKINVDC) on a chain
+                elif re.match(r"(BUF|HB|INV|CKINV)", master) and cell.pins.get(pin, {}).get("direction") == "INPUT":
                     out_pin = self.output_of(instance, master)
                     if out_pin:
                         frontier.append((self.design.net_of[(instance, out_pin)],
-                                         inverted ^ (1 if master.startswith("INV") else 0)))
+                                         inverted ^ (1 if re.match(r"(CK)?INV", master) else 0)))
         return found
 
     def trace(self, pin_name):
