@@ -329,7 +329,7 @@ def trace_chains(design, cells, exclude):
                         flops.append(instance)
                         next_net = design.net_of.get((instance, "QN"))
                         break
-                    elif re.match(r"(BUF|HB|INV)", master.name) and master.pins.get(pin, {}).get("direction") == "INPUT":
+                    elif re.match(r"(BUF|HB|INV|CKINV)", master.name) and master.pins.get(pin, {}).get("direction") == "INPUT":
                         for out_pin, info in master.pins.items():
                             if info["direction"] == "OUTPUT" and (instance, out_pin) in design.net_of:
                                 frontier.append(design.net_of[(instance, out_pin)])
@@ -369,7 +369,7 @@ def check_scan_inputs(report, design, cells):
                     continue
                 elif master.name.startswith("SDF") and pin == "SI":
                     continue
-                elif re.match(r"(BUF|HB|INV)", master.name):
+                elif re.match(r"(BUF|HB|INV|CKINV)", master.name):
                     frontier.extend(design.net_of[(instance, out_pin)] for out_pin, info in master.pins.items()
                                     if info["direction"] == "OUTPUT" and (instance, out_pin) in design.net_of)
                 else:

@@ -11,12 +11,18 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 2.0 in progress.** Release 2.0 is a new base revision:
-the read-only counter `KEEP_ERRORS` (0x044), which counts literal beats with a
-malformed `s_lit_tkeep` and which release 1.1 added by a functional ECO, is
-part of `rtl/` and `tb/` (commit `c5fe001`), both levels are built again from
-synthesis, and the locked limits are release 2.0's. Its figures come with its
-first `make signoff`. `tb/pending` is empty.
+**Status: release 2.0 signed off.** Release 2.0 is a new base revision with
+release 1.1's function and less full-load power, built from synthesis on the
+frozen outlines, pin order, floorplan and bumps. Its RTL is frozen at
+`e73687c`, and `make signoff` ran from a clean clone of `5976c64` (run 025,
+`runs/025-make-signoff.rst`): slice SIGNOFF PASS (29 checks) and engine
+SIGNOFF PASS (30 checks), with both power goals met. Of the project's own
+checks 21 of 23 passed in that run. The scan chain tracer did not know the
+kit's CKINVDC inverters, which timing repair had put on one slice chain, so
+`scan-shift` and the hand-off failed on it; the tracer was mended in
+`5162218`, and both steps then passed in the same clone. `signoff run
+--release` passed at both levels. `tb/pending` is empty. All SRAM power and
+IR figures rest on the kit's placeholder SRAM views and are estimates.
 
 Releases 1.0 (commit `5e47f96`) and 1.1 (commit `f9d92f6`) are rebuilt from
 their own commits with `make signoff`. They were signed off against the
@@ -48,6 +54,62 @@ mutants that the bench does not catch are written down in
 `doc/verification.rst`; and DRC runs on a draw of windows. In release 1.1 no
 mutant of the sign-off's draw fell in the ECO's added logic, which the bench
 and a wrap bench tested.
+
+## Release 2.0: the low-power revision
+
+Release 2.0 took the `KEEP_ERRORS` change into `rtl/` and `tb/`, then cut
+full-load power where the breakdown of release 1.1 showed the cause
+(`doc/power_breakdown_1_1.rst`, run 021; the plan's Low-power revision):
+
+* each SRAM wrapper gates its macro's clock with the access of the same cycle,
+  with one gate and one net for both clock pins of a register file;
+* the package-merge has a gate of its own, and the builder's dividers, table
+  pass, compaction and read registers load only with valid data;
+* the code tables' and output buffers' read registers load only after a read.
+
+The figures come from run 025 (`make signoff` at `5976c64`) against release
+1.1's (runs 019 and 021). Power is at TT on the full-load workload unless the
+row says otherwise; timing at SS, TT and FF with 5% OCV.
+
+| Figure | Target | Release 1.1 | Release 2.0 |
+|---|---|---|---|
+| Sign-off power, slice (`power_mw`) | at most 29.3 mW | 45.71 mW | 20.44 mW |
+| Sign-off power, engine (`power_mw`) | at most 243.0 mW | 373.97 mW | 171.51 mW |
+| Standard cells, engine, full load | at most 80.4 mW | 89.39 mW | 76.28 mW |
+| Standard cells, slice, full load (mean of eight) | at most 8.9 mW | 9.93 mW | 8.33 mW |
+| Standard cells, engine, two slices / idle | | 24.37 / 2.94 mW | 21.10 / 2.85 mW |
+| Two slices / idle, share of full load | 38% / 15% | 27.27% / 3.29% | 27.67% / 3.74% |
+| Clock network, engine, full load | | 33.57 mW | 26.04 mW |
+| SRAMs, engine, specification's basis (est.) | | 47.43 mW | 47.43 mW |
+| SRAMs, engine, Liberty (est.) | | 332.79 mW | 138.08 mW |
+| Builder's gate with its tree and registers, engine | | 14.50 mW | 3.63 mW |
+| IR drop, slice VDD / VSS (est.) | 0.6% | 0.439% / 0.483% | 0.232% / 0.227% |
+| IR drop, engine VDD / VSS (est.) | 1.8% | 1.623% / 1.669% | 0.736% / 0.749% |
+| Slice setup, func SS / TT / FF | no negative slack | worst +23.1 ps | +18.9 / +149.9 / +207.3 ps |
+| Slice hold, func SS / TT / FF | no negative slack | worst +7.7 ps | +12.3 / +7.8 / +1.1 ps |
+| Slice setup, shift SS / TT / FF | | | +5,567.6 / +5,678.4 / +5,735.9 ps |
+| Engine setup, func SS / TT / FF | no negative slack | +47.8 / +166.7 / +234.4 ps | +48.8 / +196.5 / +256.6 ps |
+| Engine hold, func SS / TT / FF | no negative slack | +42.8 / +27.7 / +17.1 ps | +5.7 / +9.8 / +9.2 ps |
+| Engine setup, shift SS / TT / FF | | +5,014.7 / +5,303.2 / +5,459.6 ps | +5,101.4 / +5,374.1 / +5,520.4 ps |
+| Engine hold, shift SS / TT / FF | | +42.8 / +27.7 / +17.1 ps | +5.1 / +10.2 / +9.3 ps |
+| Flat timing, func slow / fast (setup, hold) | no negative slack | +22.63, +25.53 / +234.96, +9.80 ps | +18.53, +5.71 / +256.72, +9.46 ps |
+| Flat timing, shift slow / fast (setup, hold) | no negative slack | +4,873.86, +25.53 / +5,415.57, +9.80 ps | +4,904.54, +5.35 / +5,415.86, +9.49 ps |
+| `axil_clk` against `core_clk` at SS / TT / FF | within 20 ps | -12.0 / -9.4 / -7.0 ps | -8.6 / -9.0 / -7.8 ps |
+| Stream slew, worst switching net | 288 ps own target | 241.1 ps | 266.8 ps |
+| SRAM gate requests, worst at SS | no negative slack | | +58.9 ps, branch 74.2 ps |
+| Cells, slice / top (synthesis) | at most 54,000 / 28,000 | 41,990 / 12,344 | 42,563 / 12,555 |
+| Cell area, slice / engine | | 8,112.9 / 3,715.0 um2 | 8,106.9 / 3,677.2 um2 |
+| Clock gating, slice / engine | at least 92% | 99.97% / 94.65% | 99.97% / 94.65% |
+| SLVT share, slice / engine | at most 25% | 3.18% / 3.54% | 5.02% / 2.56% |
+| Scan chains, slice / engine | 360 to 400, within 10% | 30 x 382-383 / 13 x 391-392 | 30 x 382-383 / 13 x 391-392 |
+| Mutants, slice | 85%, control 70% | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Mutants, engine | 85%, control 70% | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| Throughput, build | 512 cycles a block, 2,000 | 397.22, 1,164 | 397.22, 1,164 |
+| DRC, LVS | | pass | pass |
+
+The slice's two mutant survivors in the new SRAM
+gates are caught by `make sram-edges` (`doc/verification.rst`). The
+breakdown of release 2.0 is `doc/power_breakdown.rst`.
 
 ## Release 1.1: the KEEP_ERRORS ECO
 
