@@ -48,3 +48,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2415da1,slice,final,22.6,0,9.8,0,,,tree with BUFx4f/BUFx6f/BUFx8 only: eight slices 75.77 mW against 75.94 mW on run 022's activity; not kept
 024,e73687c,slice,final,19.5,0,6.3,0,,8150.4,release 2.0 trial 3: merge gate and valid-qualified loads; signoff --only timing and structure 17 passed
 024,e73687c,engine,final,73.7,0,19.0,0,,3730.9,release 2.0 trial 3: standard cells 78.720 mW (target 80.4), slices 8.620 mW mean (8.9); idle 3.68% two-slice 27.60%; electrical slew and chain-head crossing failed (fixed after)
+025,5976c64,slice,final,18.9,0,1.1,0,0,8106.9,release 2.0: make signoff from a clean checkout; SIGNOFF PASS 29; power_mw 20.44 (goal 29.3); standard cells 8.33 mW mean at TT full load
+025,5976c64,engine,final,48.8,0,5.1,0,0,3677.2,release 2.0: SIGNOFF PASS 30; power_mw 171.51 (goal 243.0); standard cells 76.28 mW; own checks 21 of 23 (scan tracer missed CKINVDC; scan-shift and handoff passed after 24631f6)
+025,5976c64,slice,release,18.9,0,1.1,0,0,8106.9,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 30 (record included)
