@@ -165,8 +165,8 @@ as they were.
 
 ## Targets and results
 
-These are the figures of releases 1.0 and 1.1; release 2.0's come with its
-first `make signoff`. Figures at SS, 0.63 V, 100 C with 5% OCV and the
+These are the figures of releases 1.0 and 1.1; release 2.0's are in the
+table of its own section above (run 025). Figures at SS, 0.63 V, 100 C with 5% OCV and the
 uncertainties, from run 019 (`make signoff` at commit `f9d92f6`), which gave
 release 1.0's levels the figures of run 017 again, unless a row names
 another source. Where the ECO engine of release 1.1 differs, its figure
@@ -185,7 +185,7 @@ SRAM power estimate.
 | Code build | at most 2,000 cycles | 1,164 in the bench, 1,745 longest found | bench, builder unit bench |
 | Static IR drop, slice share | 0.6% at full load | 0.439% VDD, 0.483% VSS (est.) | run 019 |
 | Static IR drop, engine share | 1.8% at full load | 1.623% VDD, 1.669% VSS (est.); ECO engine 1.669% VSS | run 019 |
-| Power, full load, engine | | 136.8 mW with the SRAMs on the specification's basis, 422.2 mW with them on Liberty (est.); the sign-off gives 374.0 mW, each slice at its own run's 45.71 mW | `doc/power_table.rst`, run 017 |
+| Power, full load, engine | | 136.8 mW with the SRAMs on the specification's basis, 422.2 mW with them on Liberty (est.); the sign-off gives 374.0 mW, each slice at its own run's 45.71 mW | run 017 (`doc/power_table.rst` now holds run 025) |
 | Idle and two-slice power | 15% and 38% of full-load cell power | 3.29% and 27.27% (2.94 and 24.37 of 89.38 mW); ECO engine the same shares of 89.39 mW | `scripts/power_ratios.sh`, run 019 |
 | SRAM enables in an idle slice | none | none in 229 checks, and none in the bench's idle runs | `scripts/sram_idle.sh` and bench, run 017 |
 | Slice utilization at start | 54% | 54.09% at floorplan | `scripts/check_floorplan.py`, run 017 |
@@ -205,7 +205,7 @@ Power at TT for each workload, with the SRAMs on the specification's basis
 (1.5 mW per 256x64 SRAM and 0.8 mW per 64x64 register file at one access a
 cycle, scaled by their measured enables) and, beside it, on the kit's
 Liberty, which charges every SRAM clock edge; all SRAM figures are estimates
-(`doc/power_table.rst`, run 017):
+(run 017; `doc/power_table.rst` now holds release 2.0's run 025):
 
 | Workload | Cells | of which clock | SRAM, spec. (est.) | Total, spec. (est.) | SRAM, Liberty (est.) | Total, Liberty (est.) |
 |---|---|---|---|---|---|---|
