@@ -51,3 +51,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,5976c64,slice,final,18.9,0,1.1,0,0,8106.9,release 2.0: make signoff from a clean checkout; SIGNOFF PASS 29; power_mw 20.44 (goal 29.3); standard cells 8.33 mW mean at TT full load
 025,5976c64,engine,final,48.8,0,5.1,0,0,3677.2,release 2.0: SIGNOFF PASS 30; power_mw 171.51 (goal 243.0); standard cells 76.28 mW; own checks 21 of 23 (scan tracer missed CKINVDC; scan-shift and handoff passed after 24631f6)
 025,5976c64,slice,release,18.9,0,1.1,0,0,8106.9,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 30 (record included)
+025,5976c64,engine,release,48.8,0,5.1,0,0,3677.2,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 31 (record included); drc 564 windows

@@ -11,7 +11,7 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 2.0 signed off.** Release 2.0 is a new base revision with
+**Status: release 2.0, SIGNOFF PASS at both levels.** Release 2.0 is a new base revision with
 release 1.1's function and less full-load power, built from synthesis on the
 frozen outlines, pin order, floorplan and bumps. Its RTL is frozen at
 `e73687c`, and `make signoff` ran from a clean clone of `5976c64` (run 025,
@@ -19,8 +19,9 @@ frozen outlines, pin order, floorplan and bumps. Its RTL is frozen at
 SIGNOFF PASS (30 checks), with both power goals met. Of the project's own
 checks 21 of 23 passed in that run. The scan chain tracer did not know the
 kit's CKINVDC inverters, which timing repair had put on one slice chain, so
-`scan-shift` and the hand-off failed on it; the tracer was mended in
-`5162218`, and both steps then passed in the same clone. `signoff run
+`scan-shift` and the hand-off failed on it; the tracers were mended in
+`5162218` and `24631f6`, and both steps then passed in the same clone, not in
+a new clean run. `signoff run
 --release` passed at both levels. `tb/pending` is empty. All SRAM power and
 IR figures rest on the kit's placeholder SRAM views and are estimates.
 
