@@ -35,7 +35,8 @@ layout-check-engine scan-shift handoff THREADS=4`` then passed: scan shift
 
 After the run ``signoff run signoff/slice.toml --release`` (SIGNOFF PASS, 30
 passed, the record included) and ``signoff run signoff/engine.toml
---release`` were run in the same clone, each with its own output folder.
+--release`` (SIGNOFF PASS, 31 passed, the record included, DRC on 564
+windows) were run in the same clone, each with its own output folder.
 
 Figures, release 1.1 (runs 019 and 021) against release 2.0:
 
