@@ -52,6 +52,12 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 read_rtl -top $top -unit_per_file {*}[concat {*}[lmap value $parameters { list -parameter $value }]] {*}[concat {*}[lmap box $blackboxes { list -blackbox $box }]] $files
 read_sdc -read_dir /opt/signoff $sdc
 
+# both tie cells of each metal revision bit stay, the unloaded one too, for a later metal-only change
+set revision_ties [get_cells -hierarchical -quiet {*u_revision*}]
+if {[llength $revision_ties]} {
+  set_dont_touch $revision_ties
+}
+
 synthesize -stages $out/hints
 write_hints $out/hints
 write_netlist $out/$top.v
