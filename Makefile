@@ -8,7 +8,7 @@ design_list = $(shell $(PYTHON) scripts/design_list.py designs/$(1).json $(2))
 SLICE_RTL := $(call design_list,slice,files)
 ENGINE_RTL := $(call design_list,engine,files)
 BENCH_FILES := $(call design_list,engine,bench.files)
-MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v
+MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v models/TIEHIx1_ASAP7_75t_L.v models/TIELOx1_ASAP7_75t_L.v
 
 # LANES overrides the slice parameter for trial synthesis, into a folder of its own
 ifeq ($(LANES),)

@@ -5,6 +5,7 @@
     "rtl/enc_dispatch.v",
     "rtl/enc_merge.v",
     "rtl/enc_regs.v",
+    "rtl/enc_revision.v",
     "rtl/enc_reset_sync.v",
     "rtl/enc_clock_gate.v",
     "rtl/enc_memory_clock_gate.v",

@@ -56,6 +56,7 @@
       "rtl/enc_dispatch.v",
       "rtl/enc_merge.v",
       "rtl/enc_regs.v",
+      "rtl/enc_revision.v",
       "rtl/enc_reset_sync.v",
       "rtl/enc_slice_gate.v",
       "rtl/enc_spine_segment.v",

@@ -117,12 +117,21 @@ module enc_regs #(
     end
   end
 
+  // metal revision in the low byte of ID
+  wire [7:0] revision;
+
+  enc_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   always @(*) begin
     read_mapped = 1'b1;
     read_value = 32'd0;
     case (req_address)
-      ADDRESS_ID:             read_value = ID_VALUE;
+      ADDRESS_ID:             read_value = {ID_VALUE[31:8], revision};
       ADDRESS_CONFIG:         read_value = {24'd0, LANE_FIELD, SLICES};
       ADDRESS_CTRL:           read_value = {22'd0, mode_q, mask_q};
       ADDRESS_STATUS:         read_value = {22'd0, literal_open, engine_idle, slice_idle};

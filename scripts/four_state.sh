@@ -21,7 +21,7 @@ for file in $(python3 scripts/design_list.py "$design" files); do
     *) echo "$file" ;;
   esac
 done > "$out/files.f"
-echo models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v \
+echo models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v models/TIEHIx1_ASAP7_75t_L.v models/TIELOx1_ASAP7_75t_L.v \
   tb/checks/enc_power_up_tb.sv | tr ' ' '\n' >> "$out/files.f"
 
 status=0

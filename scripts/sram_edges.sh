@@ -26,7 +26,7 @@ for file in $(python3 scripts/design_list.py "$design" files); do
 done > "$out/files.f"
 
 # the engine bench with the counting models in place of its own
-echo models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v \
+echo models/ICGx1_ASAP7_75t_L.v models/ICGx4_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v models/TIEHIx1_ASAP7_75t_L.v models/TIELOx1_ASAP7_75t_L.v \
   tb/enc_engine_tb.sv tb/checks/enc_sram_edge_models.sv | tr ' ' '\n' >> "$out/files.f"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j "$threads" --top-module enc_engine_tb \
