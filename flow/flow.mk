@@ -93,7 +93,7 @@ $(SLICE_LAYOUT)/cts.inputs: $(SLICE_LAYOUT)/cts.sum
 
 $(ENGINE_LAYOUT)/floorplan.sum: FORCE
 	$(call hook_stamp,flow/engine/config.mk $(addprefix $(LAYOUT_SCRIPTS)/,engine_outline.tcl engine_macros.tcl \
-		taps.tcl engine_grid.tcl scan_swap.tcl) tools/layout.mk $(addprefix $(SLICE_ABSTRACT)/,enc_slice.lef \
+		taps.tcl engine_grid.tcl scan_swap.tcl revision_keep.tcl) tools/layout.mk $(addprefix $(SLICE_ABSTRACT)/,enc_slice.lef \
 		enc_slice_slow.lib enc_slice_typical.lib enc_slice_fast.lib),$(LAYOUT_DONT_USE))
 $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/2_1_floorplan.odb
@@ -101,7 +101,7 @@ $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 
 $(ENGINE_LAYOUT)/place.sum: FORCE
 	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl frozen_pins.tcl \
-		engine_port_buffers.tcl place_repair.tcl) doc/pins/engine.csv)
+		engine_port_buffers.tcl revision_ties.tcl global_place_hooks.tcl place_repair.tcl) doc/pins/engine.csv)
 $(ENGINE_LAYOUT)/place.inputs: $(ENGINE_LAYOUT)/place.sum
 	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@

@@ -40,6 +40,10 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_macros.tcl
 export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/taps.tcl
 export PDN_TCL = $(LAYOUT_SCRIPTS)/engine_grid.tcl
 
+# tie pairs of the metal revision in the ID register, kept through tie repair and placed beside their reader
+export REVISION_TIES = u_regs.u_revision.*
+export REVISION_TIE_COUNT = 16
+
 # pins: streams on the south edge, the rest on the west edge, scan outputs west or east
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -49,7 +53,8 @@ export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 export FROZEN_PINS = $(PROJECT_DIR)/doc/pins/engine.csv
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_hooks.tcl
+export GLOBAL_PLACE_SCRIPTS = engine_port_buffers.tcl revision_ties.tcl
 export STREAM_CELL_ROWS = 5
 export STREAM_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
 export STREAM_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_R

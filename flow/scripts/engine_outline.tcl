@@ -57,3 +57,6 @@ puts $out $summary
 puts $out "DIE_AREA = $::env(DIE_AREA)"
 puts $out "CORE_AREA = $::env(CORE_AREA)"
 close $out
+
+# the metal revision's ties, before tie repair
+source $::env(LAYOUT_SCRIPTS)/revision_keep.tcl

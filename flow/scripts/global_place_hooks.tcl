@@ -1,0 +1,3 @@
+foreach script $::env(GLOBAL_PLACE_SCRIPTS) {
+  source $::env(LAYOUT_SCRIPTS)/$script
+}
