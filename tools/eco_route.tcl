@@ -88,3 +88,34 @@ proc eco_place_and_route {new_insts release_insts boxes} {
     utl::error FLW 960 "ECO lost [llength $lost] release cells, such as [lrange $lost 0 4]"
   }
 }
+
+# route the nets of a metal-only change; every cell, fill and taps included, keeps its
+# master, place and orientation, so the repair of the routed flow is not run
+proc eco_route_metal {} {
+  set held {}
+  set touch {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touch $inst
+    }
+  }
+  puts "ECO: [llength $held] placed cells held, no cell added"
+
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+  puts "ECO follow_edits: $result"
+  global_route -end_incremental
+
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  puts [format "ECO extracted: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  foreach inst $touch {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
