@@ -9,7 +9,9 @@ layout (run 014) the R3 rows, a reading of release 1.0 the R4 rows, and the
 KEEP_ERRORS ECO of release 1.1 the ECO rows. The low-power revision (release
 2.0) brought the LP rows, found in its plan before the design changed, and the
 LPR rows, found by one more review of the changed plan against the
-requirements alone. Each row gives the failing case, its
+requirements alone. The SP rows come from a review of the plan's tape-out
+base with spare cells (release 2.1) against the requirements, the kit's cell
+list and the sign-off command's help. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. The status of each test
 is kept in :doc:`verification`.
 
@@ -354,3 +356,45 @@ is kept in :doc:`verification`.
        is left to the memory tests of the chip, and is listed as a
        weakness in :doc:`verification`.
      - None.
+   * - SP-1
+     - serious
+     - One row of twenty islands along the 510 um spine leaves points 24 to
+       26 um from any island, and the stream port cells at the south edge and
+       the AXI4-Lite port and reset synchronizers at the west edge about
+       190 um from the spine, so a fix there needs a long route.
+     - Two staggered rows of islands along the spine, islands beside the
+       south-edge port cells and beside the west-edge port and
+       synchronizers, which also hold an asynchronous-reset flop.
+     - ``make spare-distance``: the largest distance from any standard cell
+       to the nearest island of each kind, at both levels, against 20 um.
+   * - SP-2
+     - serious
+     - A spare flop left out of the chains breaks full scan once a fix uses
+       it, and stitching it in by metal can push a chain above 400 flops,
+       while a new chain would change the frozen scan ports.
+     - Spare flops are scan flops of the design's register type, stitched
+       into the chains of the base, with every chain at 400 flops or fewer.
+     - ``make scan-shift`` through every chain with its spares, and the
+       chain lengths of the release table.
+   * - SP-3
+     - serious
+     - A rebuilt base that drifts by one filler or tap still passes the
+       frozen check of a later metal-only change, while its masks would be
+       drawn on another base.
+     - A fingerprint of each level's base layers is committed with the
+       release, and the first step of a layout ECO compares its rebuilt
+       start with it and stops on a difference.
+     - ``scripts/base_fingerprint.py --check``, seen to fail on a database
+       with one moved filler.
+   * - SP-4
+     - moderate
+     - Synthesis drops an unloaded tie cell even in a kept wrapper, and the
+       floorplan's tie repair replaces each tie with a fresh one at its
+       load, so the opposite cells vanish and flipping a bit would need a
+       new cell.
+     - The sixteen ties are kept in synthesis, marked ``dont_touch`` with
+       their nets before tie repair, locked as abutted pairs beside the
+       ``ID`` read gate, and the tie map is written from the routed
+       database.
+     - The hand-off's tie map, checked against the routed database, and the
+       trial metal-only change that flips one bit.

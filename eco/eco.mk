@@ -83,17 +83,20 @@ ECO_FLOW = $(ENGINE_ROUTE_FLOW) FLOW_VARIANT=eco_$(ECO)
 $(ECO_CELLS): $(ECO_LOGIC) eco/netlist_cells.py
 	$(PYTHON) eco/netlist_cells.py $< --top $(ECO_LOGIC_TOP) --out $@
 
+# a metal-only ECO has no eco/NAME/logic.v, and its layout stage adds no cell
+ECO_LAYOUT_CELLS = $(if $(wildcard eco/$(ECO)/logic.v),$(ECO_CELLS))
+
 $(ECO_DIR)/layout.sum: FORCE
-	$(call stamp,eco/$(ECO)/layout.tcl tools/eco_route.tcl $(ECO_CELLS) $(ENGINE_RESULTS)/6_final.odb,$(ECO_LAYOUT_VARS))
+	$(call stamp,eco/$(ECO)/layout.tcl tools/eco_route.tcl $(ECO_LAYOUT_CELLS) $(ENGINE_RESULTS)/6_final.odb,$(ECO_LAYOUT_VARS))
 $(ECO_LAYOUT_DIR)/6_1_fill.odb: $(ECO_DIR)/layout.sum
 	mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LAYOUT_REPORTS)
 	rm -f $(ECO_LAYOUT_DIR)/6_*
 	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_LAYOUT_DIR)/6_1_fill.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)/layout.tcl RUN_LOG_NAME_STEM=eco_$(ECO) \
-		ECO_START=$(abspath $(ENGINE_RESULTS))/6_final ECO_CELLS=$(abspath $(ECO_CELLS)) \
+		ECO_START=$(abspath $(ENGINE_RESULTS))/6_final $(if $(ECO_LAYOUT_CELLS),ECO_CELLS=$(abspath $(ECO_CELLS))) \
 		ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl ECO_REPORT_DIR=$(abspath $(ECO_LAYOUT_REPORTS)) $(ECO_LAYOUT_VARS)
 
-eco-layout: eco-folder layout-engine-final $(ECO_CELLS)
+eco-layout: eco-folder layout-engine-final $(ECO_LAYOUT_CELLS)
 	$(MAKE) --no-print-directory ECO=$(ECO) $(ECO_LAYOUT_DIR)/6_1_fill.odb
 
 eco-final: eco-layout
