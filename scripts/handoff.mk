@@ -15,6 +15,21 @@ pins-doc: pins-slice pins-engine
 	cp $(PIN_TABLES)/slice.csv doc/pins/slice.csv
 	cp $(PIN_TABLES)/engine.csv doc/pins/engine.csv
 
+# base-layer fingerprints from the final DEFs; the committed ones in doc/base are renewed after a
+# layout change and guard the start of a layout ECO
+BASE_FINGERPRINTS ?= build/base
+.PHONY: base-fingerprint-slice base-fingerprint-engine base-fingerprints base-fingerprints-doc
+base-fingerprint-slice: layout-slice-final
+	$(PYTHON) scripts/base_fingerprint.py $(SLICE_RESULTS)/6_final.def --out $(BASE_FINGERPRINTS)/slice.fingerprint
+base-fingerprint-engine: layout-engine-final
+	$(PYTHON) scripts/base_fingerprint.py $(ENGINE_RESULTS)/6_final.def --out $(BASE_FINGERPRINTS)/engine.fingerprint
+base-fingerprints: base-fingerprint-slice base-fingerprint-engine
+
+base-fingerprints-doc: base-fingerprints
+	mkdir -p doc/base
+	cp $(BASE_FINGERPRINTS)/slice.fingerprint doc/base/slice.fingerprint
+	cp $(BASE_FINGERPRINTS)/engine.fingerprint doc/base/engine.fingerprint
+
 # views for integration, from the routed layouts and the last whole sign-off run of each level
 HANDOFF ?= build/handoff
 SLICE_SIGNOFF ?= build/signoff/slice
