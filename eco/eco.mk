@@ -3,7 +3,7 @@
 # as they are; each ECO patches a copy of them under build/eco/NAME. Without ECO=NAME the targets only
 # say so and fail, and no rule below names a file.
 ECO ?=
-ECO_TARGETS = eco-sources eco-design eco-synth eco-early eco-logic eco-layout eco-final eco-signoff eco-paths
+ECO_TARGETS = eco-start eco-sources eco-design eco-synth eco-early eco-logic eco-layout eco-final eco-signoff eco-paths
 .PHONY: $(ECO_TARGETS) eco-folder
 
 ifeq ($(strip $(ECO)),)
@@ -29,11 +29,19 @@ ECO_LAYOUT_VARS ?=
 eco-folder:
 	@test -d eco/$(ECO) || { echo "no folder eco/$(ECO) for ECO=$(ECO)"; exit 2; }
 
+# first step of every ECO target: the rebuilt start databases must have the committed base layers,
+# the slice's too, since the engine holds it; no ECO step runs on another base, with -j neither
+eco-start: eco-folder layout-slice-final layout-engine-final
+	status=0; \
+	$(PYTHON) scripts/base_fingerprint.py $(SLICE_RESULTS)/6_final.def --check doc/base/slice.fingerprint || status=1; \
+	$(PYTHON) scripts/base_fingerprint.py $(ENGINE_RESULTS)/6_final.def --check doc/base/engine.fingerprint || status=1; \
+	exit $$status
+
 # patched copies of the RTL and benches; an ECO without patches copies them as they are
-eco-sources: eco-folder $(ECO_SOURCES)/pass
+eco-sources: eco-start $(ECO_SOURCES)/pass
 $(ECO_SOURCES)/inputs.sum: FORCE
 	$(call stamp,$(ENGINE_RTL) $(wildcard tb/*.sv tb/*.py tb/unit/*.sv tb/checks/*.sv) $(ECO_PATCHES))
-$(ECO_SOURCES)/pass: $(ECO_SOURCES)/inputs.sum
+$(ECO_SOURCES)/pass: $(ECO_SOURCES)/inputs.sum | eco-start
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
@@ -67,10 +75,10 @@ ECO_LOGIC_DIR = $(ECO_DIR)/logic
 ECO_LOGIC_TOP ?= enc_$(ECO)_logic
 ECO_LOGIC = $(ECO_LOGIC_DIR)/$(ECO_LOGIC_TOP).v
 ECO_LOGIC_SOURCES ?= eco/$(ECO)/logic.v rtl/enc_clock_gate.v
-eco-logic: eco-folder $(ECO_LOGIC)
+eco-logic: eco-start $(ECO_LOGIC)
 $(ECO_LOGIC_DIR)/inputs.sum: FORCE
 	$(call stamp,$(ECO_LOGIC_SOURCES) eco/$(ECO)/logic.sdc $(SYNTH_INPUTS))
-$(ECO_LOGIC): $(ECO_LOGIC_DIR)/inputs.sum
+$(ECO_LOGIC): $(ECO_LOGIC_DIR)/inputs.sum | eco-start
 	$(call synthesize,$(ECO_LOGIC_TOP),$(ECO_LOGIC_DIR),eco/$(ECO)/logic.sdc,$(ECO_LOGIC_SOURCES))
 	cat $(ECO_LOGIC_DIR)/counts.txt
 
@@ -93,7 +101,7 @@ $(ECO_LAYOUT_DIR)/6_1_fill.odb: $(ECO_DIR)/layout.sum
 		ECO_START=$(abspath $(ENGINE_RESULTS))/6_final ECO_CELLS=$(abspath $(ECO_CELLS)) \
 		ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl ECO_REPORT_DIR=$(abspath $(ECO_LAYOUT_REPORTS)) $(ECO_LAYOUT_VARS)
 
-eco-layout: eco-folder layout-engine-final $(ECO_CELLS)
+eco-layout: eco-start $(ECO_CELLS)
 	$(MAKE) --no-print-directory ECO=$(ECO) $(ECO_LAYOUT_DIR)/6_1_fill.odb
 
 eco-final: eco-layout

@@ -253,7 +253,10 @@ the project's own checks, the wrap bench, the power table, IR maps and
 hand-off, outside CI. With `THREADS=14` it took 2 h 41 min for release 1.1
 (run 019), about an hour of it in the two engines' DRC. A layout ECO on the
 routed engine has targets of its own, which take the ECO's name
-(`scripts/README.rst`, Layout ECOs).
+(`scripts/README.rst`, Layout ECOs). Each of them first compares the rebuilt
+final DEFs of both levels with the base-layer fingerprints in `doc/base` and
+stops on a difference; `make base-fingerprints-doc` renews those files with a
+new base revision.
 
 `make handoff` writes into `build/handoff`, for each level, the GDS, LEF,
 Liberty at three corners, netlist, SPEF at three corners, SDC for each mode
