@@ -71,7 +71,7 @@ class Tracer:
 
     def trace(self, pin_name):
         chain = {"input": pin_name, "flops": 0, "own": 0, "inverters": 0, "polarity": 0, "slices": [],
-                 "end": None, "problem": None}
+                 "members": [], "end": None, "problem": None}
         net = self.design.pins[pin_name]["net"]
         seen = set()
         while True:
@@ -93,6 +93,7 @@ class Tracer:
             if kind == "flop":
                 chain["flops"] += 1
                 chain["own"] += 1
+                chain["members"].append((chain["flops"], instance))
                 chain["polarity"] ^= 1
                 net = self.design.net_of.get((instance, "QN"))
             else:
