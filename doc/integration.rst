@@ -284,6 +284,10 @@ File                                    Content
 ``LEVEL/enc_LEVEL_MODE_CORNER.sdc``     constraints of ``func`` and ``shift`` at SS, TT and FF, as the
                                         sign-off timed them
 ``LEVEL/enc_LEVEL_pins.csv``            pin order, as in ``doc/pins``
+``LEVEL/enc_LEVEL_scan_chains.csv``     ports, length and polarity of every scan chain
+``LEVEL/enc_LEVEL_spares.csv``          spare cells, with the chain and place of each spare flop
+``LEVEL/enc_LEVEL.fingerprint``         base-layer fingerprint, as in ``doc/base``
+``engine/enc_engine_revision.csv``      tie cells of the metal revision in the ID register
 ``power/``                              power table and full-load IR maps
 ``manifest.csv``                        size, SHA-256, run and commit of every file
 ======================================  =================================================================
@@ -298,6 +302,72 @@ blocks, the same pins in the slice's LEF and Liberty, and no slice pin in the
 netlist that the LEF lacks. The engine GDS must hold eight instances of
 ``enc_slice``, each the full layout of ``slice/enc_slice.gds`` and not an
 abstract.
+
+Spare cells and metal revision
+------------------------------
+
+From release 2.1 both levels hold islands of spare cells, placed after global
+placement, so that a later change can be made in metal alone. An island
+``NN`` has cells named ``spare_NN_KIND`` of the kinds ``nand2``, ``nor2``,
+``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``xor2``, ``flop`` and
+``reset_flop``, with its own ties ``spare_NN_tielo`` and ``spare_NN_tiehi`` on
+the nets ``spare_NN_low`` and ``spare_NN_high``. The spare flops are scan flops
+on the scan chains, so a chain that passes one is one flop longer.
+
+``enc_LEVEL_spares.csv`` lists every spare cell of its level, written from the
+routed DEF.
+
+===============  ================================================================
+Column           Content
+===============  ================================================================
+``name``         instance name
+``island``       the island's number ``NN``
+``kind``         the kind in the name
+``master``       cell master
+``x_um``         placement point, x, in um
+``y_um``         placement point, y, in um
+``orientation``  placement orientation
+``chain``        for a spare flop, its scan chain (the index of ``scan_in``)
+``position``     for a spare flop, its place on that chain, 1 for the flop
+                 nearest ``scan_in``, counting the flops of every slice that the
+                 chain passes before it
+===============  ================================================================
+
+The low byte of the engine's ID register is a metal revision. Each of its
+eight bits is set by two tie cells beside each other under
+``u_regs.u_revision``, a ``TIEHIx1`` named with ``u_high`` and a ``TIELOx1``
+named with ``u_low``. One of the pair, the live tie, drives the bit's net into
+the read multiplexer, and the other has no load. A metal revision changes a
+bit by moving the net to the opposite tie. ``enc_engine_revision.csv`` gives
+one row for each bit, and its first line gives the whole byte.
+
+==============================  ===========================================================
+Column                          Content
+==============================  ===========================================================
+``bit``                         bit of the ID register, 0 to 7
+``value``                       the value that the live tie gives the bit
+``live``                        the tie that drives the bit's net
+``live_master``                 its master
+``live_x_um``, ``live_y_um``    its placement point in um
+``live_orientation``            its orientation
+``opposite``                    the unloaded tie of the other value
+``opposite_master`` and on      its master, placement point and orientation, as above
+``net``                         the bit's net
+``load``                        the pins that the net drives (``INSTANCE/PIN``)
+``load_master``                 their masters
+==============================  ===========================================================
+
+``enc_LEVEL.fingerprint`` gives the base layers of the level: the master,
+placement point and orientation of every instance, fill, taps and decaps
+included, the die and the rows, as SHA-256 digests in all and for each 20 um
+tile (``scripts/README.rst``, Base-layer fingerprints). A metal-only change
+keeps the file as it is. The hand-off copies the committed file after
+comparing both final DEFs with it.
+
+The maps are written only when the layout has spare cells and exactly eight
+revision bits with one live and one unloaded tie each. Release 2.0's layouts
+have neither, so ``make handoff`` fails on them. Release 2.0's hand-off of run
+025 was made before these files were added.
 
 Constraints for integration
 ---------------------------
@@ -373,8 +443,9 @@ run of its level, or the power files. In release 1.1 its header also said which
 folders held release 1.0 and which the ECO engine. Its header gives the commit,
 with the count of tracked files that differed from it in the working tree, the
 date of each final database and sign-off run, the sign-off's verdict, the run
-name where one is given (``make handoff HANDOFF_RUN=NNN``), and whether both
-checks of the views passed. ``make handoff`` writes no manifest and fails when
+name where one is given (``make handoff HANDOFF_RUN=NNN``), and whether the
+three checks passed: the views together, the hand-off SDC, and the final DEFs
+against the base-layer fingerprints. ``make handoff`` writes no manifest and fails when
 a view, the power table or an IR map is missing.
 
 Release 1.1

@@ -57,23 +57,34 @@ define handoff_level
 		echo "chain,scan_in,scan_out,flops,polarity"; \
 		awk '{ printf "%d,scan_in[%d],scan_out[%d],%d,%s\n", $$1, $$1, $$1, $$2, $$3 ? "inverting" : "noninverting" }' \
 		$(HANDOFF_CHECKS)/$(1)_chains.txt; } > $(HANDOFF)/$(1)/enc_$(1)_scan_chains.csv
+	$(PYTHON) scripts/spare_map.py $(1) $(2)/6_final.def --slice-def $(SLICE_RESULTS)/6_final.def \
+		--out $(HANDOFF)/$(1)/enc_$(1)_spares.csv
+	cp doc/base/$(1).fingerprint $(HANDOFF)/$(1)/enc_$(1).fingerprint
 	sh scripts/handoff_sdc.sh --levels $(1) --$(1)-signoff $(4) --$(1)-netlist $(2)/6_final.v --out $(HANDOFF)
 endef
 
-# every check runs; the manifest records their verdicts, and the target fails after it when one failed
+# every check runs; the manifest records their verdicts, and the target fails after it when one failed.
+# the spare and tie maps stop it at once on a layout without spare cells or revision ties
 handoff: $(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF)/slice $(HANDOFF)/engine $(HANDOFF)/power $(HANDOFF)/manifest.csv
 	$(call handoff_level,slice,$(SLICE_RESULTS),$(SLICE_ABSTRACT),$(SLICE_SIGNOFF))
 	$(call handoff_level,engine,$(ENGINE_RESULTS),$(ENGINE_ABSTRACT),$(ENGINE_SIGNOFF))
+	$(PYTHON) scripts/tie_map.py $(ENGINE_RESULTS)/6_final.def --out $(HANDOFF)/engine/enc_engine_revision.csv
 	mkdir -p $(HANDOFF)/power $(HANDOFF_CHECKS)
 	for file in $(HANDOFF_POWER); do if [ -f $$file ]; then cp -p $$file $(HANDOFF)/power/; fi; done
 	sh scripts/handoff_views.sh $(HANDOFF) $(HANDOFF_CHECKS)/views; echo $$? > $(HANDOFF_CHECKS)/views.status
 	sh scripts/handoff_sdc_check.sh --slice-signoff $(SLICE_SIGNOFF) --engine-signoff $(ENGINE_SIGNOFF) \
 		--slice-netlist $(HANDOFF)/slice/enc_slice.v --engine-netlist $(HANDOFF)/engine/enc_engine.v \
 		--sdc $(HANDOFF) --work $(HANDOFF_CHECKS)/timing; echo $$? > $(HANDOFF_CHECKS)/timing.status
+	status=0; \
+	$(PYTHON) scripts/base_fingerprint.py $(SLICE_RESULTS)/6_final.def --check doc/base/slice.fingerprint || status=1; \
+	$(PYTHON) scripts/base_fingerprint.py $(ENGINE_RESULTS)/6_final.def --check doc/base/engine.fingerprint || status=1; \
+	echo $$status > $(HANDOFF_CHECKS)/base.status
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --slice-layout $(SLICE_RESULTS)/6_final.odb \
 		--engine-layout $(ENGINE_RESULTS)/6_final.odb --slice-signoff $(SLICE_SIGNOFF) --engine-signoff $(ENGINE_SIGNOFF) \
 		--power $(HANDOFF_POWER) --label "$(HANDOFF_RUN)" \
-		--check views=$$(cat $(HANDOFF_CHECKS)/views.status) --check timing=$$(cat $(HANDOFF_CHECKS)/timing.status)
+		--check views=$$(cat $(HANDOFF_CHECKS)/views.status) --check timing=$$(cat $(HANDOFF_CHECKS)/timing.status) \
+		--check base=$$(cat $(HANDOFF_CHECKS)/base.status)
 	test "$$(cat $(HANDOFF_CHECKS)/views.status)" = 0
 	test "$$(cat $(HANDOFF_CHECKS)/timing.status)" = 0
+	test "$$(cat $(HANDOFF_CHECKS)/base.status)" = 0

@@ -20,7 +20,10 @@ def views(level):
     name = "enc_" + level
     files = {"%s/%s.gds" % (level, name): "layout", "%s/%s.lef" % (level, name): "layout",
              "%s/%s.v" % (level, name): "layout", "%s/%s_pins.csv" % (level, name): "layout",
-             "%s/%s_scan_chains.csv" % (level, name): "layout"}
+             "%s/%s_scan_chains.csv" % (level, name): "layout", "%s/%s_spares.csv" % (level, name): "layout",
+             "%s/%s.fingerprint" % (level, name): "layout"}
+    if level == "engine":
+        files["engine/enc_engine_revision.csv"] = "layout"
     for corner in CORNERS:
         files["%s/%s_%s.lib" % (level, name, corner)] = "layout"
         files["%s/%s_%s.spef" % (level, name, corner)] = "signoff"

@@ -261,8 +261,11 @@ new base revision.
 `make handoff` writes into `build/handoff`, for each level, the GDS, LEF,
 Liberty at three corners, netlist, SPEF at three corners, SDC for each mode
 and corner that an outside timer reads alone, the pin order and the scan
-chain map, and for both levels the power table and the IR maps, with a
-manifest of sizes, SHA-256 and the runs behind them. Release 1.1's hand-off
+chain map, the spare-cell map and the base-layer fingerprint, at the engine
+the tie map of the metal revision bits, and for both levels the power table
+and the IR maps, with a manifest of sizes, SHA-256 and the runs behind them.
+The spare and tie maps need release 2.1's layouts, so `make handoff` fails on
+release 2.0's. Release 1.1's hand-off
 also held its ECO engine, in `engine_eco/`. See `doc/integration.rst`.
 
 ## Layout of the repository
