@@ -312,7 +312,7 @@ placement, so that a later change can be made in metal alone. An island
 ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``xor2``, ``flop`` and
 ``reset_flop``, with its own ties ``spare_NN_tielo`` and ``spare_NN_tiehi`` on
 the nets ``spare_NN_low`` and ``spare_NN_high``. The spare flops are scan flops
-on the scan chains, so a chain that passes one is one flop longer.
+on the scan chains.
 
 ``enc_LEVEL_spares.csv`` lists every spare cell of its level, written from the
 routed DEF.
