@@ -265,7 +265,8 @@ chain map, the spare-cell map and the base-layer fingerprint, at the engine
 the tie map of the metal revision bits, and for both levels the power table
 and the IR maps, with a manifest of sizes, SHA-256 and the runs behind them.
 The spare and tie maps need release 2.1's layouts, so `make handoff` fails on
-release 2.0's. Release 1.1's hand-off
+release 2.0's, and `make signoff` of release 2.0 now counts that step as
+failed. Release 1.1's hand-off
 also held its ECO engine, in `engine_eco/`. See `doc/integration.rst`.
 
 ## Layout of the repository
@@ -283,5 +284,5 @@ also held its ECO engine, in `engine_eco/`. See `doc/integration.rst`.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `eco/` | the layout ECO flow: its make rules, the cell list of added logic and the touched-path table; an ECO adds its files in `eco/NAME/` |
-| `doc/` | plan, interface, coding rules, design review, verification, integration notes |
+| `doc/` | plan, interface, coding rules, design review, verification, integration notes, pin tables (`doc/pins`) and base-layer fingerprints (`doc/base`) |
 | `runs/` | the table of runs and a record of each run that decided something |
