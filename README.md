@@ -115,8 +115,11 @@ and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 (run 025).
 Other targets are `make bench`, `keep-errors-wrap`, `builder-bench`,
 `sram-edges`, `memory-gates`, `power-breakdown`, `model-check`, `synth-slice`,
 `synth-engine`, `place-engine` and `handoff`, which writes the views of both
-levels into `build/handoff` (`doc/integration.rst`). The project's checks and
-the layout ECO flow are described in `scripts/README.rst`.
+levels into `build/handoff`, with the spare-cell maps, the tie map of the
+metal revision and the base-layer fingerprints (`doc/integration.rst`). The
+project's checks and the layout ECO flow are described in `scripts/README.rst`.
+Every ECO target first compares the rebuilt final DEFs of both levels with the
+fingerprints in `doc/base` and stops on a difference.
 
 ## Layout of the repository
 
@@ -133,5 +136,5 @@ the layout ECO flow are described in `scripts/README.rst`.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `eco/` | the layout ECO flow: its make rules, the cell list of added logic and the touched-path table; an ECO adds its files in `eco/NAME/` |
-| `doc/` | plan, interface, coding rules, design review, verification, integration notes, releases |
+| `doc/` | plan, interface, coding rules, design review, verification, integration notes, releases, pin tables (`doc/pins`) and base-layer fingerprints (`doc/base`) |
 | `runs/` | the table of runs and a record of each run that decided something |
