@@ -78,9 +78,12 @@ $(SLICE_LAYOUT)/floorplan.inputs: $(SLICE_LAYOUT)/floorplan.sum
 	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
 	touch $@
 
+# the scripts that a level's settings list for the end of global placement
+global_place_scripts = $(addprefix $(LAYOUT_SCRIPTS)/,$(shell sed -n -E 's/^(export +)?GLOBAL_PLACE_SCRIPTS *\+?= *//p' $(1)))
+
 $(SLICE_LAYOUT)/place.sum: FORCE
-	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl slice_pins.tcl frozen_pins.tcl place_repair.tcl) \
-		doc/pins/slice.csv)
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,global_place_hooks.tcl slice_pins.tcl frozen_pins.tcl place_repair.tcl) \
+		$(call global_place_scripts,flow/slice/config.mk) doc/pins/slice.csv)
 $(SLICE_LAYOUT)/place.inputs: $(SLICE_LAYOUT)/place.sum
 	rm -f $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
@@ -100,8 +103,8 @@ $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 	touch $@
 
 $(ENGINE_LAYOUT)/place.sum: FORCE
-	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl engine_pins.tcl frozen_pins.tcl \
-		engine_port_buffers.tcl place_repair.tcl) doc/pins/engine.csv)
+	$(call hook_stamp,$(addprefix $(LAYOUT_SCRIPTS)/,global_place_hooks.tcl engine_pins.tcl frozen_pins.tcl \
+		place_repair.tcl) $(call global_place_scripts,flow/engine/config.mk) doc/pins/engine.csv)
 $(ENGINE_LAYOUT)/place.inputs: $(ENGINE_LAYOUT)/place.sum
 	rm -f $(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@

@@ -49,7 +49,6 @@ export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/engine_pins.tcl
 export FROZEN_PINS = $(PROJECT_DIR)/doc/pins/engine.csv
 # every switching port meets a buffer of its own, placed in the spine, and inputs keep theirs
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/engine_port_buffers.tcl
 export STREAM_CELL_ROWS = 5
 export STREAM_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
 export STREAM_OUTPUT_BUFFER = BUFx12f_ASAP7_75t_R
@@ -59,9 +58,23 @@ export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
 export SCAN_BAND_UM = 5.4
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 # chains start on flops of the core clock
 export CLOCK_PORT = clk
+
+# after global placement: the port cells, then the spare islands, then the chains, which take in
+# the spare flops; scripts for cells that the spares must make room for are added after the spares
+export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R \
+	inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
+	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
+export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+export SPARE_AREA = spine
+export SPARE_PITCH_UM = 42 22.5
+export SPARE_REACH_UM = 15
+export SPARE_RESET_FLOP = DFFASRHQNx1_ASAP7_75t_L
+export SPARE_RESET_NEAR = u_core_reset.* u_axil_reset.*
+export SPARE_RESET_PORTS = s_axil_* rst_n axil_rst_n
+export GLOBAL_PLACE_SCRIPTS = engine_port_buffers.tcl spare_cells.tcl scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_hooks.tcl
 
 # routing layers: signals to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2

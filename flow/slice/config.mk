@@ -58,7 +58,17 @@ export SCAN_EXCLUDE =
 export SCAN_BAND_UM = 5.4
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+# spare islands after global placement, then the chains, which take in the spare flops
+export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R \
+	inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
+	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
+export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+export SPARE_AREA = core
+export SPARE_PITCH_UM = 24 24
+export SPARE_REACH_UM = 15
+export GLOBAL_PLACE_SCRIPTS = spare_cells.tcl scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_hooks.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
