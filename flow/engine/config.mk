@@ -68,8 +68,8 @@ export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INV
 	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
 export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
 export SPARE_AREA = spine
-export SPARE_PITCH_UM = 42 22.5
-export SPARE_REACH_UM = 15
+export SPARE_PITCH_UM = 22 22.5
+export SPARE_REACH_UM = 16
 export SPARE_RESET_FLOP = DFFASRHQNx1_ASAP7_75t_L
 export SPARE_RESET_NEAR = u_core_reset.* u_axil_reset.*
 export SPARE_RESET_PORTS = s_axil_* rst_n axil_rst_n

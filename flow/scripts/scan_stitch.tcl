@@ -5,6 +5,23 @@ set core [$block getCoreArea]
 lassign $::env(SCAN_OUT_BUFFER) buffer_name buffer_in buffer_out
 set buffer_master [$db findMaster $buffer_name]
 
+# the driver of a net, behind the buffers that the flow may have put at a port
+proc scan_port_driver {net} {
+  for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # scan ports that nothing uses yet belong to this level's chains
 set inputs {}
 set outputs {}
@@ -19,6 +36,10 @@ foreach bterm [$block getBTerms] {
     if {[$master isBlock] || ($kind == "in" && [$iterm isInputSignal])} {
       set used 1
     }
+  }
+  set driver [scan_port_driver $net]
+  if {$kind == "out" && $driver != "" && [[$driver getMaster] isBlock]} {
+    set used 1
   }
   if {$used} {
     continue
@@ -167,9 +188,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
+  # the buffer comes after global placement, so it starts beside the last flop
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm $buffer_in] connect $previous
   [$buffer findITerm $buffer_out] connect $port_net
+  $buffer setLocation {*}[[lindex $flops $last 2] getLocation]
+  $buffer setPlacementStatus PLACED
 
   # where the flow adds no port buffers, this buffer is the port's own, so timing
   # repair may neither remove nor replace it; elsewhere repair keeps its slew
