@@ -178,7 +178,7 @@ ci:
 # project's own checks; every step runs, and the count of failed ones decides. The hand-off
 # comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares scan-shift flat-timing worst-paths power-ratios \
+	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares spare-distance scan-shift flat-timing worst-paths power-ratios \
 	power-table power-breakdown pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
@@ -199,6 +199,9 @@ sram-edges:
 netlist-shares: layout-slice-final layout-engine-final
 	$(PYTHON) scripts/netlist_shares.py $(SLICE_RESULTS)/6_final.v --top enc_slice
 	$(PYTHON) scripts/netlist_shares.py $(ENGINE_RESULTS)/6_final.v --top enc_engine
+spare-distance: layout-slice-final layout-engine-final
+	$(PYTHON) scripts/spare_distance.py slice --def $(SLICE_RESULTS)/6_final.def
+	$(PYTHON) scripts/spare_distance.py engine --def $(ENGINE_RESULTS)/6_final.def --slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
 scan-shift: layout-slice-final layout-engine-final
 	sh scripts/scan_shift.sh
 flat-timing: layout-slice-final layout-engine-final

@@ -158,8 +158,13 @@ Check                             Target                                        
 ``scripts/sram_edges.sh``         every SRAM clock edge an access, at full      the ungated SRAM wrapper of ``c5fe001``,
                                   load and in the idle engine                   an ungated register file, a register-file
                                                                                 gate that drops writes
-``scripts/netlist_shares.py``     92% of flops gated, at most 25% SLVT          an ungated and an all-SLVT netlist copy
-``scripts/check_floorplan.py``    utilization, channels, pins, chains, layers   a layout copy with a scan input on a D pin
+``scripts/netlist_shares.py``     92% of flops gated, at most 25% SLVT,         an ungated and an all-SLVT netlist copy,
+                                  spare flops on gate leaves                    release 2.0's netlist (no spares), a copy
+                                                                                with a spare flop on the clock port
+``scripts/check_floorplan.py``    utilization, channels, pins, chains,          a layout copy with a scan input on a D pin,
+                                  layers, spare cells                           release 2.0's placement (no spares)
+``scripts/spare_distance.py``     a spare of each kind within 20 um of every    a placed slice without island 20, a placed
+                                  cell, a reset flop near the west edge         engine without two west reset flops
 ``scripts/bump_sources.py``       bump sources on their rail's strap            a source moved off its strap
 ``scripts/scan_shift.sh``         every chain shifts, with its traced length    a netlist copy with two SI nets swapped and
                                                                                 a third tied low

@@ -290,6 +290,28 @@ def utilization(design, cells):
     return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+def spares_of(design, cells):
+    """Islands, cells and area of the spares, which are named spare_NN_KIND."""
+    islands = set()
+    count = 0
+    area = 0.0
+    for name, entry in design.components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        master = cells.get(entry["master"])
+        if match and master:
+            islands.add(match.group(1))
+            count += 1
+            area += master.width * master.height
+    return len(islands), count, area
+
+
+def check_spares(report, design, cells):
+    islands, count, area = spares_of(design, cells)
+    report.check("spare cells", islands > 0, "%d islands, %d cells, %.1f um2 in %s" % (
+        islands, count, area, os.path.basename(design.path)))
+    return area
+
+
 def trace_chains(design, cells, exclude):
     """Follow each scan input through scan flops and buffers to a scan output."""
     loads = {}
@@ -420,8 +442,13 @@ def check_slice(args, report):
     placed = Design(args.placed)
     floorplan.margin = placed.margin = float(config.get("CORE_MARGIN_UM", "0"))
     target = float(config.get("TARGET_UTILIZATION", "0.54")) * 100
+    # spares come after global placement, so the floorplan has none; the placement's are added
     start = utilization(floorplan, cells)
-    report.check("utilization at start", abs(start - target) <= 1.0, "%.2f%% against %.0f%%" % (start, target))
+    core = floorplan.core()
+    spare_area = check_spares(report, placed, cells)
+    with_spares = start + 100.0 * spare_area / ((core[2] - core[0]) * (core[3] - core[1]))
+    report.check("utilization at start", abs(start - target) <= 1.0 and abs(with_spares - target) <= 1.0,
+                 "%.2f%% before spares, %.2f%% with them, against %.0f%%" % (start, with_spares, target))
     core = placed.core()
     report.note("outline", "core %.2f x %.2f um, die %.2f x %.2f um" % (
         core[2] - core[0], core[3] - core[1], placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]))
@@ -449,6 +476,7 @@ def check_engine(args, report):
     placed.margin = float(config.get("CORE_MARGIN_UM", "0"))
     core = placed.core()
     die = placed.die
+    check_spares(report, placed, cells)
     report.note("outline", "core %.2f x %.2f um, die %.2f x %.2f um" % (
         core[2] - core[0], core[3] - core[1], die[2] - die[0], die[3] - die[1]))
     keepout = float(config.get("MACRO_ROWS_HALO_X", "0")) + float(config.get("PIN_KEEPOUT_UM", "0"))

@@ -17,6 +17,7 @@ LATCH = re.compile(r"^(DHL|DLL)")
 GATE = re.compile(r"^ICG")
 PASS = re.compile(r"^(BUF|HB\d|INV|CKINVDC)")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def tokens(text):
@@ -187,10 +188,17 @@ def main():
             return "port" if ports.get(base) == "input" else "undriven"
         return "logic"
 
-    logic = [cell for cell, _, _ in instances if not PHYSICAL.match(cell)]
+    # Spare cells are counted apart: they carry none of the design's logic, and their flops,
+    # each on a gate's leaf, would lift the gated share, while their gates, none of them SLVT,
+    # would lower the SLVT share.
+    spares = [(cell, pins) for cell, name, pins in instances if SPARE.match(name)]
+    design = [(cell, name, pins) for cell, name, pins in instances if not SPARE.match(name)]
+    logic = [cell for cell, _, _ in design if not PHYSICAL.match(cell)]
     cells = [cell for cell in logic if STANDARD.search(cell)]
     macros = [cell for cell in logic if not STANDARD.search(cell)]
-    flops = [pins for cell, _, pins in instances if FLOP.match(cell)]
+    flops = [pins for cell, _, pins in design if FLOP.match(cell)]
+    spare_flops = [pins for cell, pins in spares if FLOP.match(cell)]
+    spare_gated = sum(1 for pins in spare_flops if clock_source(pins.get("CLK")) == "gate")
     latches = sum(1 for cell in cells if LATCH.match(cell))
     gates = sum(1 for cell in cells if GATE.match(cell))
     slvt = sum(1 for cell in cells if cell.endswith("_SL"))
@@ -211,10 +219,14 @@ def main():
     print(f"slvt_cells {slvt}")
     print(f"slvt_pct {slvt_share:.2f}")
     print(f"macros {len(macros)}")
+    print(f"spare_cells {len(spares)} (left out of the figures above: they hold none of the design's logic)")
+    print(f"spare_flops {len(spare_flops)}")
+    print(f"spare_flops_gated {spare_gated}")
 
     checks = [
         (f"clock-gated flops {gated_share:.2f}% (at least {GATED_SHARE_MIN:g}%)", gated_share >= GATED_SHARE_MIN),
         (f"SLVT cells {slvt_share:.2f}% (at most {SLVT_SHARE_MAX:g}%)", slvt_share <= SLVT_SHARE_MAX),
+        (f"spare flops on clock gate leaves {spare_gated} of {len(spare_flops)}", bool(spare_flops) and spare_gated == len(spare_flops)),
     ]
     for text, ok in checks:
         print(f"{'pass' if ok else 'FAIL'} {text}")
