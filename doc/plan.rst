@@ -29,6 +29,7 @@ Two slices busy               standard cells at most 38% of full load
 Clock gating                  at least 92% of flops behind clock gates, per level
 SRAM enables                  none asserted in an idle slice
 Scan                          chains of 360 to 400 flops, within 10% of each other
+Spare cells                   a spare of each kind within 20 um of every cell
 ============================  =====================================================
 
 Throughput
@@ -401,7 +402,90 @@ Scan
 Scan is full, with muxed scan flops. Flops use synchronous resets, apart from
 the reset synchronizers, because no ASAP7 scan flop has a reset. Every chain
 holds 360 to 400 flops. Chains are stitched by location after global
-placement, and no chain ends on a synchronizer's first stage.
+placement and after the spare cells, whose flops they take in, and no chain
+ends on a synchronizer's first stage.
+
+Spare cells
+-----------
+
+Spare cells let a later revision change logic with the metal layers alone.
+They are added after global placement in islands, each close to a point of a
+grid over the level's standard-cell area, with their inputs tied through the
+island's two tie cells, their outputs open and ``dont_touch`` on the gates and
+ties. An island holds the kinds that the two synthesized netlists use most, in
+the size and threshold voltage that they use most, leaving out the cells that
+the layout bars (``*xp*``, ``*x1p*``). The kit has no multiplexer. The table is
+written by ``scripts/spare_kinds.py`` (counts of release 2.0's netlists).
+
+==============  ===========================  ======  ======  =============  ============
+Kind            Master                       Slice   Engine  Share of kind  Per island
+==============  ===========================  ======  ======  =============  ============
+``nand2``       ``NAND2x1_ASAP7_75t_R``      459     363     90%            1
+``nor2``        ``NOR2x1_ASAP7_75t_R``       620     148     88%            1
+``inv``         ``INVx1_ASAP7_75t_R``        8,254   2,416   88%            2
+``buf``         ``BUFx2_ASAP7_75t_L``        30      45      100%           1
+``aoi21``       ``AOI21x1_ASAP7_75t_R``      74      20      82%            1
+``oai21``       ``OAI21x1_ASAP7_75t_R``      213     26      93%            1
+``xor2``        ``XOR2x2_ASAP7_75t_R``       269     22      80%            1
+``flop``        ``SDFHx1_ASAP7_75t_L``       11,427  5,095   100%           1
+``reset_flop``  ``DFFASRHQNx1_ASAP7_75t_L``  0       4       100%           1, west edge
+ties            ``TIELOx1``, ``TIEHIx1``     1, 1    1, 1    100%           1 each
+==============  ===========================  ======  ======  =============  ============
+
+The flop counts are those of ``DFFHQNx1_ASAP7_75t_L``, whose scan twin the
+spare flop is. An island has eleven cells and 1.181 um2, and 1.560 um2 with a
+reset flop. Each instance is named ``spare_NN_KIND``, where ``NN`` is the
+island's number in two digits or more and ``KIND`` is one of ``nand2``,
+``nor2``, ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``xor2``,
+``flop`` and ``reset_flop``. The ties are ``spare_NN_tielo`` and
+``spare_NN_tiehi`` and drive ``spare_NN_low`` and ``spare_NN_high``. The
+spare map of the hand-off and a metal-only ECO find the spares by this name.
+
+A spare flop is an ordinary member of the scan chains. Its data input is tied
+low, its scan enable is ``scan_en`` and its clock is the leaf of the core
+clock gate whose register lies nearest to it, before the tree is built, so
+that the tree takes it in and the clock-gated share stays high. Spare flops
+carry no ``dont_touch``, because the tree builder stops at a flop that has it,
+so timing repair may size them or change their threshold voltage as it does
+any free flop. In the first layout 46 of the slice's 47 and 53 of the engine's
+59 took another master, most of them the RVT twin.
+At the engine the islands nearest the reset synchronizers and the AXI4-Lite
+and reset port cells on the west edge also hold an asynchronous-reset flop,
+with its reset and set tied inactive, its data tied and its clock from a
+gated core leaf.
+
+Islands stand on a grid whose every other row is shifted by half a column.
+Where a grid point falls on a macro with no row within half a pitch, it is
+dropped, and any cell left more than the reach from every island gets an
+island beside it. The reach leaves about 3 um for legalization and the width
+of an island.
+
+=====================================  ======================  ======================
+Setting                                Slice                   Engine
+=====================================  ======================  ======================
+Grid area (``SPARE_AREA``)             core                    spine between the
+                                                               slice rows
+Pitch (``SPARE_PITCH_UM``)             24 x 24 um              22 x 22.5 um
+Reach (``SPARE_REACH_UM``)             15 um                   16 um
+Reset flop near                                                ``u_core_reset.*``,
+                                                               ``u_axil_reset.*``,
+                                                               ``s_axil_*``, resets
+=====================================  ======================  ======================
+
+The first layout of both levels with spares gave the figures below, from the
+routed DEFs (``make spare-distance``) and the flow's reports.
+
+=====================================  ======================  ======================
+Figure                                 Slice                   Engine
+=====================================  ======================  ======================
+Islands (grid, beside far cells)       47 (43, 4)              59 (57, 2)
+Reset flops                                                    7
+Spare cells, area                      517, 55.5 um2           656, 72.3 um2
+Share of release 2.0's cell area       0.68%                   1.97%
+Nearest spare of each kind, worst      15.0 to 15.6 um         14.6 to 15.4 um
+Nearest reset flop, worst                                      11.9 um
+Scan chains                            30 x 384 to 385         13 x 396 to 397
+=====================================  ======================  ======================
 
 Timing
 ------

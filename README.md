@@ -246,7 +246,8 @@ wrap bench `tb/checks/enc_keep_errors_wrap_tb.sv` on `rtl/`, see
 `tb/README.rst`), `make builder-bench` (the builder against the model, with
 the register files' same-edge read), `make sram-edges` (every SRAM clock edge
 an access), `make memory-gates` (the request paths into the SRAM clock gates),
-`make power-breakdown`, `make model-check`, `make synth-slice synth-engine`,
+`make spare-distance` (a spare cell of each kind within 20 um of every cell,
+see the plan's spare cells), `make power-breakdown`, `make model-check`, `make synth-slice synth-engine`,
 `make place-engine`, `make handoff` and `make signoff`, which takes both
 levels from a clean checkout to GDS, runs the whole sign-off at each and then
 the project's own checks, the wrap bench, the power table, IR maps and
