@@ -62,7 +62,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export CLOCK_PORT = clk
 
 # after global placement: the port cells, then the spare islands, then the chains, which take in
-# the spare flops; scripts for cells that the spares must make room for are added after the spares
+# the spare flops; scripts that place cells around the spares are appended to the list
 export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R \
 	inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
 	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
