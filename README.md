@@ -113,7 +113,7 @@ run --early` at both levels and checks the floorplan and scan targets
 sign-off at each and then the project's own checks, the power table, IR maps
 and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 (run 025).
 Other targets are `make bench`, `keep-errors-wrap`, `builder-bench`,
-`sram-edges`, `memory-gates`, `power-breakdown`, `model-check`, `synth-slice`,
+`sram-edges`, `memory-gates`, `spare-distance`, `power-breakdown`, `model-check`, `synth-slice`,
 `synth-engine`, `place-engine` and `handoff`, which writes the views of both
 levels into `build/handoff`, with the spare-cell maps, the tie map of the
 metal revision and the base-layer fingerprints (`doc/integration.rst`). The
