@@ -96,7 +96,7 @@ $(SLICE_LAYOUT)/cts.inputs: $(SLICE_LAYOUT)/cts.sum
 
 $(ENGINE_LAYOUT)/floorplan.sum: FORCE
 	$(call hook_stamp,flow/engine/config.mk $(addprefix $(LAYOUT_SCRIPTS)/,engine_outline.tcl engine_macros.tcl \
-		taps.tcl engine_grid.tcl scan_swap.tcl) tools/layout.mk $(addprefix $(SLICE_ABSTRACT)/,enc_slice.lef \
+		taps.tcl engine_grid.tcl scan_swap.tcl revision_keep.tcl) tools/layout.mk $(addprefix $(SLICE_ABSTRACT)/,enc_slice.lef \
 		enc_slice_slow.lib enc_slice_typical.lib enc_slice_fast.lib),$(LAYOUT_DONT_USE))
 $(ENGINE_LAYOUT)/floorplan.inputs: $(ENGINE_LAYOUT)/floorplan.sum
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/2_1_floorplan.odb
