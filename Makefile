@@ -178,7 +178,7 @@ ci:
 # project's own checks; every step runs, and the count of failed ones decides. The hand-off
 # comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares spare-distance scan-shift flat-timing worst-paths power-ratios \
+	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares spare-distance spare-equiv scan-shift flat-timing worst-paths power-ratios \
 	power-table power-breakdown pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
@@ -202,6 +202,12 @@ netlist-shares: layout-slice-final layout-engine-final
 spare-distance: layout-slice-final layout-engine-final
 	$(PYTHON) scripts/spare_distance.py slice --def $(SLICE_RESULTS)/6_final.def
 	$(PYTHON) scripts/spare_distance.py engine --def $(ENGINE_RESULTS)/6_final.def --slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
+# the spare flops that the sign-off's equivalence check leaves undecided, after both sign-off runs
+spare-equiv: layout-slice-final layout-engine-final
+	status=0; \
+	$(PYTHON) scripts/spare_equiv.py $(SLICE_RESULTS)/6_final.v --top enc_slice --points $(SLICE_SIGNOFF)/equiv/points.txt || status=1; \
+	$(PYTHON) scripts/spare_equiv.py $(ENGINE_RESULTS)/6_final.v --top enc_engine --points $(ENGINE_SIGNOFF)/equiv/points.txt || status=1; \
+	exit $$status
 scan-shift: layout-slice-final layout-engine-final
 	sh scripts/scan_shift.sh
 flat-timing: layout-slice-final layout-engine-final
