@@ -267,9 +267,19 @@ foreach inst [$block getInsts] {
   if {$leaf == "NULL" || [spare_clock_port [$inst findITerm CLK]] != $::env(CLOCK_PORT)} {
     continue
   }
+  set listed [expr {[env_var_or_empty SPARE_LEAF_GATES] == ""}]
+  foreach pattern [env_var_or_empty SPARE_LEAF_GATES] {
+    if {[string match $pattern [$inst getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    continue
+  }
   set registers_only 1
   foreach term [$leaf getITerms] {
-    if {[$term isInputSignal] && ![[[$term getInst] getMaster] isSequential]} {
+    set load [[$term getInst] getMaster]
+    if {[$term isInputSignal] && ([$load isBlock] || ![$load isSequential])} {
       set registers_only 0
     }
   }

@@ -64,6 +64,9 @@ export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INV
 	inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
 	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
 export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+# spare flops hang on the RTL's own clock gates, which open while reset is applied, so that
+# each holds its tied value from reset on and the equivalence check can settle it
+export SPARE_LEAF_GATES = *.u_cell
 export SPARE_AREA = core
 export SPARE_PITCH_UM = 24 24
 export SPARE_REACH_UM = 15
