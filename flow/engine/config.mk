@@ -67,6 +67,9 @@ export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INV
 	inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
 	xor2 XOR2x2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L
 export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+# Spare flops hang on the RTL's own clock gates, on which the equivalence check settles them.
+# The register block's access gate, which opens for an access alone, left 9 of its 19 undecided.
+export SPARE_LEAF_GATES = gen_segment*.u_cell u_regs.u_count_gate.u_cell u_regs.u_keep_gate.u_cell
 export SPARE_AREA = spine
 export SPARE_PITCH_UM = 22 22.5
 export SPARE_REACH_UM = 16
