@@ -444,11 +444,19 @@ spare map of the hand-off and a metal-only ECO find the spares by this name.
 A spare flop is an ordinary member of the scan chains. Its data input is tied
 low, its scan enable is ``scan_en`` and its clock is the leaf of the core
 clock gate whose register lies nearest to it, before the tree is built, so
-that the tree takes it in and the clock-gated share stays high. Spare flops
+that the tree takes it in and the clock-gated share stays high. Only the
+RTL's own gates (``SPARE_LEAF_GATES``) that drive registers alone are taken.
+The slice's gates open while reset is applied, so a spare flop on one holds
+its tied value from reset on. With the gates that synthesis infers from
+register enables also taken, the sign-off's equivalence check left the next
+state of 29 of the slice's 47 spare flops undecided, all of them on inferred
+gates, and that check fails on an undecided register. At the engine the
+register block's access gate, which opens for an access alone, left 9 of its
+19 undecided and is not taken. Spare flops
 carry no ``dont_touch``, because the tree builder stops at a flop that has it,
 so timing repair may size them or change their threshold voltage as it does
-any free flop. In the first layout 46 of the slice's 47 and 53 of the engine's
-59 took another master, most of them the RVT twin.
+any free flop. In the first layout 46 of the slice's 47 and 58 of the engine's
+64 took another master, most of them the RVT twin.
 At the engine the islands nearest the reset synchronizers and the AXI4-Lite
 and reset port cells on the west edge also hold an asynchronous-reset flop,
 with its reset and set tied inactive, its data tied and its clock from a
@@ -467,6 +475,9 @@ Grid area (``SPARE_AREA``)             core                    spine between the
                                                                slice rows
 Pitch (``SPARE_PITCH_UM``)             24 x 24 um              22 x 22.5 um
 Reach (``SPARE_REACH_UM``)             15 um                   16 um
+Gates for spare flops                  ``*.u_cell``            segment gates,
+(``SPARE_LEAF_GATES``)                                         ``u_regs`` count and
+                                                               keep gates
 Reset flop near                                                ``u_core_reset.*``,
                                                                ``u_axil_reset.*``,
                                                                ``s_axil_*``, resets
@@ -479,11 +490,11 @@ routed DEFs (``make spare-distance``) and the flow's reports.
 Figure                                 Slice                   Engine
 =====================================  ======================  ======================
 Islands (grid, beside far cells)       47 (43, 4)              59 (57, 2)
-Reset flops                                                    7
-Spare cells, area                      517, 55.5 um2           656, 72.3 um2
-Share of release 2.0's cell area       0.68%                   1.97%
-Nearest spare of each kind, worst      15.0 to 15.6 um         14.6 to 15.4 um
-Nearest reset flop, worst                                      11.9 um
+Reset flops                                                    5
+Spare cells, area                      517, 55.5 um2           654, 71.6 um2
+Share of release 2.0's cell area       0.68%                   1.95%
+Nearest spare of each kind, worst      15.1 to 15.6 um         15.1 to 15.7 um
+Nearest reset flop, worst                                      18.3 um
 Scan chains                            30 x 384 to 385         13 x 396 to 397
 =====================================  ======================  ======================
 
