@@ -202,7 +202,7 @@ netlist-shares: layout-slice-final layout-engine-final
 spare-distance: layout-slice-final layout-engine-final
 	$(PYTHON) scripts/spare_distance.py slice --def $(SLICE_RESULTS)/6_final.def
 	$(PYTHON) scripts/spare_distance.py engine --def $(ENGINE_RESULTS)/6_final.def --slice-lef $(SLICE_ABSTRACT)/enc_slice.lef
-# the spare flops that the sign-off's equivalence check leaves undecided, after both sign-off runs
+# spare flops unobservable, and no register but a spare open in the sign-off's equivalence check
 spare-equiv: layout-slice-final layout-engine-final
 	status=0; \
 	$(PYTHON) scripts/spare_equiv.py $(SLICE_RESULTS)/6_final.v --top enc_slice --points $(SLICE_SIGNOFF)/equiv/points.txt || status=1; \

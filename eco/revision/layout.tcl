@@ -63,6 +63,12 @@ eco_begin
 
 # The reader leaves the live tie and takes the opposite one through the spare gate, whose
 # input leaves the island's tie net; the live tie stays in place, unloaded.
+# dont_touch held the spare, the ties and their nets through the flow, and is set again after
+set held [list $spare $live $opposite]
+set held_nets [list $live_net $opposite_net [[$spare findITerm $::env(REVISION_SPARE_INPUT)] getNet]]
+foreach object [concat $held $held_nets] {
+  $object setDoNotTouch 0
+}
 set spare_input [$spare findITerm $::env(REVISION_SPARE_INPUT)]
 set spare_output [$spare findITerm $::env(REVISION_SPARE_OUTPUT)]
 $spare_input disconnect
@@ -75,6 +81,9 @@ foreach term $reader_pins {
 }
 foreach net [list $live_net $opposite_net $flipped] {
   puts "revision net [$net getName]: [llength [$net getITerms]] pins"
+}
+foreach object [concat $held $held_nets [list $flipped]] {
+  $object setDoNotTouch 1
 }
 
 eco_route_metal
