@@ -73,14 +73,16 @@ export SPARE_CELLS = nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_0 INV
 export SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
 # Spare flops hang on the RTL's own clock gates, on which the equivalence check settles them.
 # The register block's access gate, which opens for an access alone, left 9 of its 19 undecided.
-export SPARE_LEAF_GATES = gen_segment*.u_cell u_regs.u_count_gate.u_cell u_regs.u_keep_gate.u_cell
+# Its count gate took the flops of the west-edge islands on a branch back from the middle of the
+# spine, 130 um long, which the tree balanced by raising every register's clock 70 ps.
+export SPARE_LEAF_GATES = gen_segment*.u_cell
 export SPARE_AREA = spine
 export SPARE_PITCH_UM = 22 22.5
 export SPARE_REACH_UM = 16
 export SPARE_RESET_FLOP = DFFASRHQNx1_ASAP7_75t_L
 export SPARE_RESET_NEAR = u_core_reset.* u_axil_reset.*
 export SPARE_RESET_PORTS = s_axil_* rst_n axil_rst_n
-export GLOBAL_PLACE_SCRIPTS = engine_port_buffers.tcl revision_ties.tcl spare_cells.tcl scan_stitch.tcl
+export GLOBAL_PLACE_SCRIPTS = engine_port_buffers.tcl spare_cells.tcl scan_stitch.tcl revision_ties.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_hooks.tcl
 
 # routing layers: signals to M7, M8 and M9 carry supply only
