@@ -452,7 +452,10 @@ register enables also taken, the sign-off's equivalence check left the next
 state of 29 of the slice's 47 spare flops undecided, all of them on inferred
 gates, and that check fails on an undecided register. At the engine the
 register block's access gate, which opens for an access alone, left 9 of its
-19 undecided and is not taken. Spare flops
+19 undecided, and its count gate took the flops of the west-edge islands on a
+130 um branch back from the middle of the spine, which the tree balanced by
+raising every register's clock by about 70 ps, so the engine takes the spine
+segments' gates alone. Spare flops
 carry no ``dont_touch``, because the tree builder stops at a flop that has it,
 so timing repair may size them or change their threshold voltage as it does
 any free flop. In the first layout 46 of the slice's 47 and 58 of the engine's
@@ -475,16 +478,16 @@ Grid area (``SPARE_AREA``)             core                    spine between the
                                                                slice rows
 Pitch (``SPARE_PITCH_UM``)             24 x 24 um              22 x 22.5 um
 Reach (``SPARE_REACH_UM``)             15 um                   16 um
-Gates for spare flops                  ``*.u_cell``            segment gates,
-(``SPARE_LEAF_GATES``)                                         ``u_regs`` count and
-                                                               keep gates
+Gates for spare flops                  ``*.u_cell``            ``gen_segment*.u_cell``
+(``SPARE_LEAF_GATES``)
 Reset flop near                                                ``u_core_reset.*``,
                                                                ``u_axil_reset.*``,
                                                                ``s_axil_*``, resets
 =====================================  ======================  ======================
 
-The first layout of both levels with spares gave the figures below, from the
-routed DEFs (``make spare-distance``) and the flow's reports.
+The first layout of both levels with spares, before the revision ties, gave
+the figures below, from the routed DEFs (``make spare-distance``) and the
+flow's reports. Release 2.1's own figures are in :doc:`releases`.
 
 =====================================  ======================  ======================
 Figure                                 Slice                   Engine
