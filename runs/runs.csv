@@ -52,3 +52,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,5976c64,engine,final,48.8,0,5.1,0,0,3677.2,release 2.0: SIGNOFF PASS 30; power_mw 171.51 (goal 243.0); standard cells 76.28 mW; own checks 21 of 23 (scan tracer missed CKINVDC; scan-shift and handoff passed after 24631f6)
 025,5976c64,slice,release,18.9,0,1.1,0,0,8106.9,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 30 (record included)
 025,5976c64,engine,release,48.8,0,5.1,0,0,3677.2,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 31 (record included); drc 564 windows
+026,cf5d3a2,slice,final,18.9,0,1.1,0,0,8106.9,release 2.0: make signoff from a clean checkout; SIGNOFF PASS 29; 23 of 23 own checks; every figure equal to run 025
+026,cf5d3a2,engine,final,48.8,0,5.1,0,0,3677.2,release 2.0: SIGNOFF PASS 30; power_mw 171.51 (goal 243.0); standard cells 76.28 mW; runs/signoff.csv and power table byte for byte as run 025
+026,cf5d3a2,slice,release,18.9,0,1.1,0,0,8106.9,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 30
+027,f7de1e6,slice,final,20.0,0,9.5,0,,8214.8,release 2.1 base: 47 spare islands (517 cells 55.5 um2); partial sign-off (equiv rtl slack electrical constrained clocks crossings structure exceptions) passed
+027,f7de1e6,engine,final,33.0,0,13.2,0,,3824.0,release 2.1 base: 60 spare islands (665 cells 72.8 um2) and 8 revision tie pairs; partial sign-off passed; spare flops on segment gates only
