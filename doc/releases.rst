@@ -13,8 +13,46 @@ every run is in ``runs/``.
 Release 2.1
 -----------
 
-Release 2.1, in preparation, adds spare cells and a metal revision number to
-the base of release 2.0.
+Release 2.1 has the function, outlines, pin order, floorplan and bumps of
+release 2.0, and a base from which a later fix can be made in the metal
+layers alone:
+
+* islands of spare cells after global placement at both levels, each with
+  two-input NAND and NOR gates, two inverters, a buffer, an AOI21, an OAI21,
+  an XOR, a scan flop and its ties, and at the engine's west edge an
+  asynchronous-reset flop (``doc/plan.rst``, Spare cells);
+* spare flops on the leaves of the RTL's own clock gates, stitched into the
+  chains;
+* the low byte of ``ID`` read from eight tie pairs (``rtl/enc_revision.v``),
+  kept through synthesis and tie repair and locked as abutted pairs beside
+  their reader;
+* base-layer fingerprints in ``doc/base``, which every layout ECO compares
+  with its start, and a metal-only form of the layout ECO flow
+  (``eco/revision``, ``scripts/README.rst``).
+
+The RTL changed only in ``rtl/enc_revision.v`` and the ``ID`` read of
+``rtl/enc_regs.v`` (``c347428``), and ``ID`` still reads ``0x454e4301``.
+Release 2.1 has no clean ``make signoff`` yet. The figures below come from
+the layouts of run 027 at ``f7de1e6`` and the partial sign-off runs on them;
+power, IR drop, DRC and LVS of the new base are open.
+
+==============================================  =====================  =====================
+Figure                                          Release 2.0 (run 026)  Release 2.1 (run 027)
+==============================================  =====================  =====================
+Spare cells, slice                                                     517, 55.5 um2
+Spare cells, engine                                                    665, 72.8 um2, 5 reset
+                                                                       flops
+Nearest spare of each kind, worst                                      15.6 / 15.5 um
+Utilization at start, slice, without / with                            54.37% / 54.56%
+spares
+Cell area, slice / engine                       8,106.9 / 3,677.2 um2  8,214.8 / 3,824.0 um2
+Setup, func SS, slice / engine                  +18.9 / +48.8 ps       +20.0 / +33.0 ps
+Hold, worst, slice / engine                     +1.1 / +5.1 ps         +9.5 / +13.2 ps
+Chains, slice / engine                          30 x 382-383 /         30 x 384-385 /
+                                                13 x 391-392           13 x 396-397
+Clock gating, slice / engine (spares apart)     99.97% / 94.65%        99.97% / 94.65%
+SLVT, slice / engine (spares apart)             5.02% / 2.56%          5.66% / 1.63%
+==============================================  =====================  =====================
 
 Release 2.0
 -----------
@@ -39,8 +77,15 @@ and the engine (30 checks), with both power goals met. ``signoff run
 checks. Of the project's own checks 21 of 23 passed. Timing repair had put a
 CKINVDC inverter on one slice chain, which the scan chain tracer did not
 know, so ``scan-shift`` and the hand-off failed on it. The tracers take these
-inverters since ``5162218`` and ``24631f6``, and both steps then passed in
-the same clone, though not in a new clean run.
+inverters since ``5162218`` and ``24631f6``.
+
+Release 2.0 is commit ``cf5d3a2``. ``make signoff`` from a clean clone of it
+(run 026, ``runs/026-make-signoff.rst``) gave SIGNOFF PASS at both levels and
+passed all 23 own checks, and wrote the record, the power table and the
+breakdown byte for byte as run 025, so the figures below are those of both
+runs. The thinnest hold slacks, +1.1 ps in the slice and +5.1 ps at the
+engine, are port paths whose capturing register is clocked later than the
+register from which the port budget counts; run 026's record names them.
 
 The figures come from run 025 against those of release 1.1 (runs 019 and
 021). Power is at TT on the full-load workload unless the row says

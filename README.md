@@ -11,17 +11,21 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 2.0, SIGNOFF PASS at both levels.** Release 2.0 has the
-function of release 1.1 with less full-load power, and its RTL is frozen at
-`e73687c`. `make signoff` from a clean clone of `5976c64` (run 025,
-`runs/025-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
-SIGNOFF PASS (30 checks), and `signoff run --release` then passed at both
-levels. Of the project's own checks 21 of 23 passed. The scan chain tracer
-did not know the CKINVDC inverter that timing repair had put on one slice
-chain, so `scan-shift` and the hand-off failed. The tracers were mended in
-`5162218` and `24631f6`, and both steps then passed in the same clone, not in
-a new clean run. `tb/pending` is empty, and the known weaknesses are listed
-in `doc/integration.rst`. Earlier releases and their figures are in
+**Status: release 2.0 (commit `cf5d3a2`), SIGNOFF PASS at both levels.**
+Release 2.0 has the function of release 1.1 with less full-load power, and
+its RTL is frozen at `e73687c`. `make signoff` from a clean clone of
+`cf5d3a2` (run 026, `runs/026-make-signoff.rst`) gave slice SIGNOFF PASS (29
+checks) and engine SIGNOFF PASS (30 checks), and all 23 of the project's own
+checks passed. Every figure equals that of run 025, the earlier run of the
+same design. `signoff run --release` passed at the slice in the same clone
+(30 checks); the engine's is given in run 026's record. `tb/pending` is
+empty, and the known weaknesses are listed in `doc/integration.rst`.
+
+Release 2.1, in progress on `main`, adds spare-cell islands at both levels, a
+metal revision number in the `ID` register and base-layer fingerprints, and
+a metal-only form of the layout ECO flow (run 027, `runs/027-spare-base.rst`).
+Its clean `make signoff` and release runs have not been made yet.
+Earlier releases and their figures are in
 [doc/releases.rst](doc/releases.rst). Releases 1.0 (`5e47f96`) and 1.1
 (`f9d92f6`) are rebuilt from their own commits with `make signoff`.
 
@@ -34,33 +38,33 @@ views or on an SRAM power estimate.
 
 | Target | Limit | Release 2.0 | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps, no negative slack | setup +18.9 ps, hold +1.1 ps, worst of every mode and corner (est. at SRAM pins) | 025 |
-| Core clock, engine | 943 ps, no negative slack | setup +48.8 ps, hold +5.1 ps, worst of every mode and corner | 025 |
-| Flat timing across the hierarchy | no negative slack | func setup +18.53 ps, hold +5.71 ps; shift setup +4,904.54 ps, hold +5.35 ps | 025 |
-| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -8.6 / -9.0 / -7.8 ps at SS / TT / FF | 025 |
-| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 266.8 ps | 025 |
-| SRAM gate requests | no negative slack at SS | worst +58.9 ps, branch 74.2 ps | 025 |
-| Throughput | at most 512 cycles per block | 397.22 | 025 (bench) |
-| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest found by the builder bench | 025 (bench); `doc/verification.rst` |
-| Sign-off power (`power_mw`), slice / engine | at most 29.3 / 243.0 mW | 20.44 / 171.51 mW | 025 |
-| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.33 / 76.28 mW | 025 |
-| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.74% / 27.67% | 025 |
-| SRAM enables in an idle slice | none | none (454 checks) | 025 |
-| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.232% / 0.736%, VSS 0.227% / 0.749% (est.) | 025 |
-| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 025 |
+| Core clock, slice | 943 ps, no negative slack | setup +18.9 ps, hold +1.1 ps, worst of every mode and corner (est. at SRAM pins) | 026 |
+| Core clock, engine | 943 ps, no negative slack | setup +48.8 ps, hold +5.1 ps, worst of every mode and corner | 026 |
+| Flat timing across the hierarchy | no negative slack | func setup +18.53 ps, hold +5.71 ps; shift setup +4,904.54 ps, hold +5.35 ps | 026 |
+| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -8.6 / -9.0 / -7.8 ps at SS / TT / FF | 026 |
+| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 266.8 ps | 026 |
+| SRAM gate requests | no negative slack at SS | worst +58.9 ps, branch 74.2 ps | 026 |
+| Throughput | at most 512 cycles per block | 397.22 | 026 (bench) |
+| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest found by the builder bench | 026 (bench); `doc/verification.rst` |
+| Sign-off power (`power_mw`), slice / engine | at most 29.3 / 243.0 mW | 20.44 / 171.51 mW | 026 |
+| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.33 / 76.28 mW | 026 |
+| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.74% / 27.67% | 026 |
+| SRAM enables in an idle slice | none | none (454 checks) | 026 |
+| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.232% / 0.736%, VSS 0.227% / 0.749% (est.) | 026 |
+| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 026 |
 | Slice utilization at start | 54% | 54.09% at the floorplan that set the frozen outline | 017 |
 | Channels between slices | at most 10 um | 5.18 to 5.62 um in the frozen floorplan | 017 |
-| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,563 and 12,555 | 025 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.65% | 025 |
-| SLVT share | at most 25% | slice 5.02%, engine 2.56% | 025 |
-| Scan chains | 360 to 400 flops, within 10% | slice 30 x 382-383, engine 13 x 391-392 | 025 |
-| DRC | no class beyond a stock block's | pass at both levels (engine on 564 windows) | 025 |
-| LVS | pass | pass at both levels | 025 |
-| Coverage | lines and branches at least 90% | pass at both levels | 025 |
-| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 025 |
+| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,563 and 12,555 | 026 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.65% | 026 |
+| SLVT share | at most 25% | slice 5.02%, engine 2.56% | 026 |
+| Scan chains | 360 to 400 flops, within 10% | slice 30 x 382-383, engine 13 x 391-392 | 026 |
+| DRC | no class beyond a stock block's | pass at both levels (engine on 564 windows) | 026 |
+| LVS | pass | pass at both levels | 026 |
+| Coverage | lines and branches at least 90% | pass at both levels | 026 |
+| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 026 |
 | CI | about 20 minutes | 1,235 s for release 1.1 | CI dry run of `bfed569` |
 
-Power at TT in mW for each workload (run 025, `doc/power_table.rst`) is
+Power at TT in mW for each workload (run 026, `doc/power_table.rst`) is
 given with the SRAMs on the specification's basis (1.5 mW per 256x64 SRAM and
 0.8 mW per 64x64 register file at one access a cycle, scaled by their
 measured enables) and on the kit's Liberty, which charges every SRAM clock
@@ -111,7 +115,8 @@ run --early` at both levels and checks the floorplan and scan targets
 
 `make signoff` takes both levels from a clean checkout to GDS, runs the whole
 sign-off at each and then the project's own checks, the power table, IR maps
-and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 (run 025).
+and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 on a machine
+of its own (run 025), and 12,355 s beside other work (run 026).
 Other targets are `make bench`, `keep-errors-wrap`, `builder-bench`,
 `sram-edges`, `memory-gates`, `spare-distance`, `power-breakdown`, `model-check`, `synth-slice`,
 `synth-engine`, `place-engine` and `handoff`, which writes the views of both
