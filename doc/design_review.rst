@@ -366,7 +366,9 @@ is kept in :doc:`verification`.
        south-edge port cells and beside the west-edge port and
        synchronizers, which also hold an asynchronous-reset flop.
      - ``make spare-distance``: the largest distance from any standard cell
-       to the nearest island of each kind, at both levels, against 20 um.
+       to the nearest island of each kind, at both levels, against 20 um
+       (run 027: 15.6 um in the slice, 15.5 um at the engine, 14.5 um to a
+       reset flop from the west edge).
    * - SP-2
      - serious
      - A spare flop left out of the chains breaks full scan once a fix uses
@@ -375,7 +377,8 @@ is kept in :doc:`verification`.
      - Spare flops are scan flops of the design's register type, stitched
        into the chains of the base, with every chain at 400 flops or fewer.
      - ``make scan-shift`` through every chain with its spares, and the
-       chain lengths of the release table.
+       chain lengths of the release table (run 027: 285 passed, chains of
+       384 to 385 and 396 to 397 flops).
    * - SP-3
      - serious
      - A rebuilt base that drifts by one filler or tap still passes the
@@ -385,7 +388,8 @@ is kept in :doc:`verification`.
        release, and the first step of a layout ECO compares its rebuilt
        start with it and stops on a difference.
      - ``scripts/base_fingerprint.py --check``, seen to fail on a database
-       with one moved filler.
+       with one moved filler (``scripts/README.rst``), and the first step of
+       run 028.
    * - SP-4
      - moderate
      - Synthesis drops an unloaded tie cell even in a kept wrapper, and the
@@ -396,5 +400,5 @@ is kept in :doc:`verification`.
        their nets before tie repair, locked as abutted pairs beside the
        ``ID`` read gate, and the tie map is written from the routed
        database.
-     - The hand-off's tie map, checked against the routed database, and the
-       trial metal-only change that flips one bit.
+     - The hand-off's tie map, checked against the routed database (run
+       027), and the trial metal-only change that flips one bit (run 028).
