@@ -83,7 +83,8 @@ Release 2.0 is commit ``cf5d3a2``. ``make signoff`` from a clean clone of it
 (run 026, ``runs/026-make-signoff.rst``) gave SIGNOFF PASS at both levels and
 passed all 23 own checks, and wrote the record, the power table and the
 breakdown byte for byte as run 025, so the figures below are those of both
-runs. The thinnest hold slacks, +1.1 ps in the slice and +5.1 ps at the
+runs. ``signoff run --release`` then passed at both levels in the same
+clone, with 30 and 31 checks. The thinnest hold slacks, +1.1 ps in the slice and +5.1 ps at the
 engine, are port paths whose capturing register is clocked later than the
 register from which the port budget counts; run 026's record names them.
 

@@ -21,9 +21,15 @@ them: ``scan-shift`` (285 passed, 0 failed) and ``handoff`` (views and
 timing checks passed), with the scan tracers of ``5162218`` and
 ``24631f6``.
 
-After the run, ``signoff run signoff/slice.toml --release`` gave SIGNOFF
-PASS with 30 checks in the same clone (``--out build/signoff_release/slice``).
-The engine's release run is given below.
+After the run, in the same clone and each with its own output folder,
+``signoff run signoff/slice.toml --release`` gave SIGNOFF PASS with 30 checks
+(``--out build/signoff_release/slice``), and ``signoff run
+signoff/engine.toml --release`` gave SIGNOFF PASS with 31 checks, the record
+included (``--out build/signoff_release/engine``; DRC on 564 windows in
+5,790 s)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, antenna, faults
 
 Figures against run 025
 -----------------------

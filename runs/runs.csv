@@ -58,3 +58,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,f7de1e6,slice,final,20.0,0,9.5,0,,8214.8,release 2.1 base: 47 spare islands (517 cells 55.5 um2); partial sign-off (equiv rtl slack electrical constrained clocks crossings structure exceptions) passed
 027,f7de1e6,engine,final,33.0,0,13.2,0,,3824.0,release 2.1 base: 60 spare islands (665 cells 72.8 um2) and 8 revision tie pairs; partial sign-off passed; spare flops on segment gates only
 028,f7de1e6,engine,eco revision,33.0,0,13.2,0,0,3824.0,trial metal-only change of revision bit 1 through spare_11_buf; frozen base_layers 0 changes; 0 cells added moved removed resized; 4 nets rerouted; partial sign-off 20 passed (power_mw goal unmeasured)
+026,cf5d3a2,engine,release,48.8,0,5.1,0,0,3677.2,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 31 (record included); drc 564 windows

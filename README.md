@@ -17,8 +17,8 @@ its RTL is frozen at `e73687c`. `make signoff` from a clean clone of
 `cf5d3a2` (run 026, `runs/026-make-signoff.rst`) gave slice SIGNOFF PASS (29
 checks) and engine SIGNOFF PASS (30 checks), and all 23 of the project's own
 checks passed. Every figure equals that of run 025, the earlier run of the
-same design. `signoff run --release` passed at the slice in the same clone
-(30 checks); the engine's is given in run 026's record. `tb/pending` is
+same design. `signoff run --release` then passed at both levels in the same
+clone (30 and 31 checks). `tb/pending` is
 empty, and the known weaknesses are listed in `doc/integration.rst`.
 
 Release 2.1, in progress on `main`, adds spare-cell islands at both levels, a
