@@ -88,8 +88,11 @@ The RTL of releases 1.0 and 1.1 is frozen at `7e2c0e4` and that of release
 2.0 at `e73687c`. After the first freeze, release 2.0 took the `KEEP_ERRORS`
 change into `rtl/` (`c5fe001`) and changed the RTL for power alone
 (`2415da1`, `e73687c`), each change for a reason given in
-`doc/power_breakdown_1_1.rst` (run 021). The outlines, pin order, floorplan
-and bumps stay frozen as they were.
+`doc/power_breakdown_1_1.rst` (run 021). The RTL of release 2.1 is frozen at
+`c347428`, whose one change reads the `ID` register's low byte from the tie
+pairs of `rtl/enc_revision.v`, for the reason in the design review's row SP-4
+(`doc/design_review.rst`). The outlines, pin order, floorplan and bumps stay
+frozen as they were.
 
 | Level | Die (um) | Area (um2) | Basis |
 |---|---|---|---|
