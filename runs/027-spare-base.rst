@@ -74,6 +74,22 @@ pair abutted, the live tie driving two pins of one AO32 or AO332 gate).
 chains and the engine's 5 reset flops on none. The fingerprints of both
 levels were written from these DEFs into ``doc/base``.
 
-Not run on this base: the sign-off's bench, coverage, mutants, gate-level
-simulation, power, IR drop, DRC, LVS and goals; clock balance, stream nets,
-memory gates, flat timing and the power table.
+After release 2.0's runs, ``signoff run signoff/slice.toml -j 14`` ran whole
+on this slice in the working build (02:29 to 03:07 UTC). Every check passed
+but ``rebuilt``, which failed because the pin table had not been written
+first (``make signoff-slice`` writes it; the run was started without it)::
+
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/pins/slice.csv
+    SIGNOFF FAIL slice (not signed off): 29 passed; failed: rebuilt
+
+After ``make pins-slice``, ``--only rebuilt`` passed. That run gave
+``power_mw`` 20.66 mW (release 2.0: 20.44 mW, goal 29.3), mutants 86.7%
+(control 95.0%), DRC on 61 windows and LVS passed. At the engine,
+``--only lvs,power,ir,size`` passed LVS and size; power and IR drop could not
+run without the slice's whole report.
+
+Not run on this base: the engine's whole sign-off run (bench, coverage,
+mutants, power, IR drop, DRC); clock balance, stream nets, memory gates, flat
+timing and the power table. A slice verdict from a run in the working build
+is no release: the clean ``make signoff`` of release 2.1 is open.
