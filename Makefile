@@ -33,7 +33,7 @@ include eco/eco.mk
 include eco/paths.mk
 
 .PHONY: all rtl-lint model-check cases bench synth-slice synth-engine equivalence-slice equivalence-slice-placed \
-	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan keep-errors-wrap builder-bench ci \
+	place-slice place-slice-global place-engine early early-slice early-engine check-floorplan keep-errors-wrap builder-bench axil-bench ci \
 	signoff signoff-design-slice signoff-design-engine sram-edges FORCE
 
 all: synth-slice synth-engine
@@ -95,6 +95,25 @@ $(BUILDER_BENCH)/pass: $(BUILDER_BENCH)/inputs.sum
 		grep -v '^- ' $(BUILDER_BENCH)/run.log | grep . | tail -1 | grep -qE '^[0-9]+ passed, 0 failed$$' && [ $$status = 0 ] \
 		|| { tail -40 $(BUILDER_BENCH)/run.log; exit 1; }
 	grep -v '^- ' $(BUILDER_BENCH)/run.log | grep . | tail -1
+	touch $@
+
+# the AXI4-Lite port and the registers with both reset synchronizers
+AXIL_BENCH = build/checks/axil_bench
+AXIL_BENCH_FILES = tb/unit/enc_axil_unit_tb.sv rtl/enc_reset_sync.v rtl/enc_axil_port.v rtl/enc_regs.v \
+	rtl/enc_revision.v rtl/enc_clock_gate.v models/INVx1_ASAP7_75t_L.v models/AO22x1_ASAP7_75t_L.v \
+	models/ICGx1_ASAP7_75t_L.v models/TIEHIx1_ASAP7_75t_L.v models/TIELOx1_ASAP7_75t_L.v
+axil-bench: $(AXIL_BENCH)/pass
+$(AXIL_BENCH)/inputs.sum: FORCE
+	$(call stamp,$(AXIL_BENCH_FILES))
+$(AXIL_BENCH)/pass: $(AXIL_BENCH)/inputs.sum
+	rm -rf $@ $(AXIL_BENCH)/obj
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module enc_axil_unit_tb -j $(THREADS) \
+		--Mdir $(AXIL_BENCH)/obj -o bench $(AXIL_BENCH_FILES) > $(AXIL_BENCH)/build.log 2>&1 \
+		|| { tail -20 $(AXIL_BENCH)/build.log; exit 1; }
+	$(AXIL_BENCH)/obj/bench > $(AXIL_BENCH)/run.log 2>&1; status=$$?; \
+		grep -v '^- ' $(AXIL_BENCH)/run.log | grep . | tail -1 | grep -qE '^[0-9]+ passed, 0 failed$$' && [ $$status = 0 ] \
+		|| { tail -40 $(AXIL_BENCH)/run.log; exit 1; }
+	grep -v '^- ' $(AXIL_BENCH)/run.log | grep . | tail -1
 	touch $@
 
 # KEEP_ERRORS across its wrap, on a bench of its own that presets the counter through the hierarchy,
@@ -172,13 +191,13 @@ signoff-design-engine:
 CI_SIDE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci:
 	@sh scripts/ci.sh THREADS=$(THREADS) signoff-design-engine -- THREADS=$(CI_SIDE_THREADS) signoff-design-slice \
-		keep-errors-wrap builder-bench place-slice equivalence-slice-placed early-slice early-engine check-floorplan
+		keep-errors-wrap builder-bench axil-bench place-slice equivalence-slice-placed early-slice early-engine check-floorplan
 
 # every level through the flow to GDS, a whole sign-off run each, slice first, and the
 # project's own checks; every step runs, and the count of failed ones decides. The hand-off
 # comes last, after the power table that it copies
 SIGNOFF_STEPS = signoff-slice signoff-engine ir-maps layout-check-slice layout-check-engine check-bumps clock-balance \
-	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench memory-gates netlist-shares spare-distance spare-equiv scan-shift flat-timing worst-paths power-ratios \
+	stream-nets four-state sram-idle sram-edges keep-errors-wrap builder-bench axil-bench memory-gates netlist-shares spare-distance spare-equiv scan-shift flat-timing worst-paths power-ratios \
 	power-table power-breakdown pictures-routed handoff
 .PHONY: $(SIGNOFF_STEPS)
 signoff:

@@ -897,6 +897,304 @@ module enc_axil_unit_tb;
     end
   endtask
 
+  // requests dropped with the AXI4-Lite reset
+
+  int response_cycles = 0;
+
+  always @(negedge clk) begin
+    if (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1)
+      response_cycles++;
+  end
+
+  // the master drops its valids as the pin falls, after the edge that raised a
+  // ready and before the next one; with late set it first waits for the
+  // falling edge of axil_clk
+  task automatic drop_with_axil_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                      input bit late, output int responses);
+    int cycles;
+    int responses_before;
+    int handshakes_before;
+    bit ready_seen;
+    begin
+      @(negedge axil_clk);
+      #0.3;
+      responses_before = response_cycles;
+      handshakes_before = handshakes;
+      if (write)
+        issue_write(address, value, 4'b1111);
+      else
+        issue_read(address);
+      ready_seen = 1'b0;
+      for (cycles = 0; cycles < 200; cycles++) begin
+        if (write ? (s_axil_awready || s_axil_wready) : s_axil_arready)
+          ready_seen = 1'b1;
+        if (ready_seen && (!late || !axil_clk))
+          break;
+        @(posedge clk);
+        #0.3;
+      end
+      checks++;
+      if (!ready_seen)
+        fail($sformatf("no ready for the request to 0x%03x", address));
+
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      axil_rst_pin_n = 1'b0;
+      repeat (6) @(negedge axil_clk);
+      axil_rst_pin_n = 1'b1;
+      wait (axil_rst_n === 1'b1);
+      repeat (8) @(negedge axil_clk);
+      responses = response_cycles - responses_before;
+      expect_equal($sformatf("handshakes of the dropped request to 0x%03x", address),
+                   32'(handshakes - handshakes_before), 32'd0);
+    end
+  endtask
+
+  task automatic test_axil_reset_drop();
+    int responses;
+    int late;
+    begin
+      for (late = 0; late < 2; late++) begin
+        expect_write(12'h008, 32'h0000_020d, 4'b1111, OKAY);
+        expect_read(12'h008, 32'h0000020d, OKAY);
+        drop_with_axil_reset(1'b1, 12'h008, 32'h0000_005e, late[0], responses);
+        expect_equal("cycles with a response after a dropped CTRL write", 32'(responses), 32'd0);
+        expect_read(12'h008, 32'h0000020d, OKAY);
+
+        expect_write(12'h010, 32'h0000_0001, 4'b1111, OKAY);
+        clear_expected();
+        drive_events(100);
+        drop_with_axil_reset(1'b1, 12'h010, 32'h0000_0001, late[0], responses);
+        expect_equal("cycles with a response after a dropped COUNT_CLEAR write", 32'(responses), 32'd0);
+        expect_counters("after a dropped COUNT_CLEAR write");
+
+        // a late answer to the dropped read would return ID in place of CTRL
+        expect_write(12'h008, 32'h0000_020d, 4'b1111, OKAY);
+        drop_with_axil_reset(1'b0, 12'h000, 32'd0, late[0], responses);
+        expect_equal("cycles with a response after a dropped read", 32'(responses), 32'd0);
+        expect_read(12'h008, 32'h0000020d, OKAY);
+      end
+      $display("requests dropped with the AXI4-Lite reset checked");
+    end
+  endtask
+
+  // short core reset pulses across one request
+
+  typedef enum int {PROBE_ID, PROBE_HOLE, PROBE_CTRL} probe_kind;
+
+  localparam int PROBE_ISSUE = 11;
+
+  function automatic string probe_name(input probe_kind kind);
+    case (kind)
+      PROBE_ID:   return "read of ID";
+      PROBE_HOLE: return "read of 0x014";
+      default:    return "write of CTRL";
+    endcase
+  endfunction
+
+  function automatic string pulse_name(input int width);
+    if (width == 0)
+      return "core reset pulse between two edges";
+    if (width == 1)
+      return "one-cycle core reset pulse";
+    return $sformatf("core reset pulse of %0d cycles", width);
+  endfunction
+
+  // core edges count from an AXI4-Lite edge, so the even ones are AXI4-Lite
+  // edges too; the request is presented after edge 11, the pin falls just after
+  // edge 11 + offset and rises after 'width' more edges, or before the next
+  // edge for width 0, and the results name the edge that takes each value
+  task automatic pulse_across_request(input probe_kind kind, input int offset, input int width,
+                                      output logic [1:0] resp, output logic [31:0] data,
+                                      output int taken_at, output int answered_at,
+                                      output int reset_first, output int reset_last);
+    int cycle;
+    int start;
+    int address_at;
+    int data_at;
+    bit write;
+    begin
+      write = kind == PROBE_CTRL;
+      start = PROBE_ISSUE + offset;
+      resp = 2'bxx;
+      data = 32'hxxxx_xxxx;
+      taken_at = -1;
+      answered_at = -1;
+      reset_first = -1;
+      reset_last = -1;
+      address_at = -1;
+      data_at = -1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      @(posedge axil_clk);
+      #0.3;
+      for (cycle = 1; cycle < 400; cycle++) begin
+        @(posedge clk);
+        #0.3;
+        if (address_at == cycle) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_arvalid = 1'b0;
+        end
+        if (data_at == cycle)
+          s_axil_wvalid = 1'b0;
+        if (cycle == PROBE_ISSUE) begin
+          case (kind)
+            PROBE_ID:   issue_read(12'h000);
+            PROBE_HOLE: issue_read(12'h014);
+            default:    issue_write(12'h008, 32'h0000_0133, 4'b1111);
+          endcase
+        end
+        if (cycle == start) begin
+          rst_pin_n = 1'b0;
+          if (width == 0) begin
+            #1.0;
+            rst_pin_n = 1'b1;
+          end
+        end
+        if (width > 0 && cycle == start + width)
+          rst_pin_n = 1'b1;
+        #0.2;
+
+        // values that the next edge takes
+        if (!core_rst_n) begin
+          if (reset_first < 0)
+            reset_first = cycle + 1;
+          reset_last = cycle + 1;
+        end
+        if (!axil_clk) begin
+          if (write) begin
+            if (s_axil_awvalid && s_axil_awready)
+              address_at = cycle + 1;
+            if (s_axil_wvalid && s_axil_wready)
+              data_at = cycle + 1;
+            if (address_at > 0 && data_at > 0 && taken_at < 0)
+              taken_at = address_at > data_at ? address_at : data_at;
+          end else if (s_axil_arvalid && s_axil_arready) begin
+            address_at = cycle + 1;
+            taken_at = cycle + 1;
+          end
+          if (s_axil_bvalid || s_axil_rvalid) begin
+            checks++;
+            if (answered_at > 0)
+              fail($sformatf("second response with a %s at offset %0d", pulse_name(width), offset));
+            else if (taken_at < 0 || taken_at > cycle)
+              fail($sformatf("response before the request was taken, %s at offset %0d", pulse_name(width), offset));
+            else begin
+              answered_at = cycle + 1;
+              resp = write ? s_axil_bresp : s_axil_rresp;
+              data = write ? 32'd0 : s_axil_rdata;
+            end
+          end
+        end
+        if (answered_at > 0 && cycle > answered_at + 8 && cycle > start + width + 10)
+          break;
+      end
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      rst_pin_n = 1'b1;
+      checks++;
+      if (answered_at < 0)
+        fail($sformatf("no response with a %s at offset %0d", pulse_name(width), offset));
+    end
+  endtask
+
+  task automatic check_pulse_across_request(input probe_kind kind, input int offset, input int width,
+                                            inout int cut_short);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [1:0]  ctrl_resp;
+    logic [31:0] ctrl;
+    int          taken_at;
+    int          answered_at;
+    int          reset_first;
+    int          reset_last;
+    string       where;
+    begin
+      // the read before returns other data, so a stale answer shows
+      if (kind == PROBE_ID)
+        axil_read(12'h008, data, resp);
+      else
+        axil_read(12'h000, data, resp);
+
+      pulse_across_request(kind, offset, width, resp, data, taken_at, answered_at, reset_first, reset_last);
+      where = $sformatf("%s, %s at offset %0d", probe_name(kind), pulse_name(width), offset);
+      if ($test$plusargs("steps"))
+        $display("%s: taken %0d, answered %0d, reset %0d to %0d, response %0d, data 0x%08x",
+                 where, taken_at, answered_at, reset_first, reset_last, resp, data);
+      checks++;
+      if (reset_first < 0)
+        fail({where, ": the core was not reset"});
+      if (answered_at > 0) begin
+        if (resp == SLVERR) begin
+          cut_short++;
+          checks++;
+          if (taken_at > reset_last)
+            fail({where, ": SLVERR for a request taken after the core reset"});
+        end
+        case (kind)
+          PROBE_ID: begin
+            if (resp == OKAY)
+              expect_equal({where, ": data"}, data, 32'h454e4301);
+            else if (resp == SLVERR)
+              expect_equal({where, ": SLVERR data"}, data, 32'd0);
+            else
+              fail($sformatf("%s: response %0d", where, resp));
+          end
+          PROBE_HOLE: begin
+            if (resp == DECERR || resp == SLVERR)
+              expect_equal($sformatf("%s: data with response %0d", where, resp), data, 32'd0);
+            else
+              fail($sformatf("%s: response %0d", where, resp));
+          end
+          default: begin
+            // the reset returns CTRL to 0xff, so the new value stands only if
+            // the write ran after the reset, which an OKAY given during or
+            // after the reset claims
+            axil_read(12'h008, ctrl, ctrl_resp);
+            expect_equal({where, ": CTRL read response"}, {30'd0, ctrl_resp}, {30'd0, OKAY});
+            if (resp == SLVERR)
+              expect_equal({where, ": CTRL after SLVERR"}, ctrl, 32'h000000ff);
+            else if (resp == OKAY && answered_at <= reset_first)
+              expect_equal({where, ": CTRL after OKAY before the reset"}, ctrl, 32'h000000ff);
+            else if (resp == OKAY)
+              expect_equal({where, ": CTRL after OKAY"}, ctrl, 32'h00000133);
+            else
+              fail($sformatf("%s: response %0d", where, resp));
+          end
+        endcase
+      end
+    end
+  endtask
+
+  task automatic test_short_core_reset();
+    probe_kind kinds [3] = '{PROBE_ID, PROBE_HOLE, PROBE_CTRL};
+    int        widths [4] = '{0, 1, 2, 4};
+    int        offset;
+    int        cut_short;
+    begin
+      foreach (kinds[k]) begin
+        foreach (widths[w]) begin
+          cut_short = 0;
+          for (offset = -10; offset <= 24; offset++)
+            check_pulse_across_request(kinds[k], offset, widths[w], cut_short);
+
+          // pulses of two cycles and more are controls
+          if (widths[w] >= 2) begin
+            checks++;
+            if (cut_short == 0)
+              fail($sformatf("no %s was cut short by a %s", probe_name(kinds[k]), pulse_name(widths[w])));
+          end
+          $display("%s across a %s: %0d of 35 answered SLVERR", pulse_name(widths[w]), probe_name(kinds[k]), cut_short);
+        end
+      end
+      $display("short core reset checked");
+    end
+  endtask
+
   initial begin
     if ($test$plusargs("trace")) begin
       $dumpfile("enc_axil_unit_tb.vcd");
@@ -920,6 +1218,8 @@ module enc_axil_unit_tb;
     test_core_reset();
     test_axil_reset();
     test_both_resets();
+    test_axil_reset_drop();
+    test_short_core_reset();
 
     repeat (10) @(negedge axil_clk);
     $display("%0d passed, %0d failed", checks - failures, failures);
