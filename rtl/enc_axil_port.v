@@ -40,6 +40,7 @@ module enc_axil_port (
   reg        write_ready_q;
   reg        read_ready_q;
   reg        busy_q;
+  reg        missed_q;
   reg        toggle_q;
   reg        write_q;
   reg [9:0]  address_q;
@@ -57,10 +58,19 @@ module enc_axil_port (
   wire start_write = idle && aw_seen_q && w_seen_q && core_early_rst_n;
   wire start_read = idle && !(aw_seen_q && w_seen_q) && ar_seen_q && core_early_rst_n;
 
-  // a core reset seen here wins over an answer, because the core copies the
-  // toggle while it is in reset
-  wire cut_short = busy_q && !core_early_rst_n;
-  wire answered = busy_q && core_early_rst_n && (ack_toggle == toggle_q);
+  // a request is taken only at an edge where its ready and its valids are all
+  // high, so that a master that drops its valids in reset makes no transfer
+  wire take_write = write_ready_q && s_axil_awvalid && s_axil_wvalid;
+  wire take_read = read_ready_q && s_axil_arvalid;
+  wire take = take_write || take_read;
+
+  // The core executes a request at the core edge after the one that takes it,
+  // unless its reset is applied there, which the early reset shows one core
+  // cycle ahead, at the taking edge itself. The core copies the toggle while it
+  // is in reset, so such a request is flagged when it is taken, and a core
+  // reset seen at a later edge of this clock cuts a request short as well.
+  wire cut_short = busy_q && (missed_q || !core_early_rst_n);
+  wire answered = busy_q && !cut_short && (ack_toggle == toggle_q);
   wire finish = answered || cut_short;
 
   // valids seen at the pins
@@ -89,12 +99,12 @@ module enc_axil_port (
 
   // request held for the core
   always @(posedge axil_clk) begin
-    if (write_ready_q) begin
+    if (take_write) begin
       address_q <= s_axil_awaddr[11:2];
       data_q <= s_axil_wdata[9:0];
       strobe_q <= s_axil_wstrb[1:0];
       write_q <= 1'b1;
-    end else if (read_ready_q) begin
+    end else if (take_read) begin
       address_q <= s_axil_araddr[11:2];
       write_q <= 1'b0;
     end
@@ -104,9 +114,11 @@ module enc_axil_port (
     if (!axil_rst_n) begin
       busy_q <= 1'b0;
       toggle_q <= 1'b0;
-    end else if (write_ready_q || read_ready_q) begin
+      missed_q <= 1'b0;
+    end else if (take) begin
       busy_q <= 1'b1;
       toggle_q <= !toggle_q;
+      missed_q <= !core_early_rst_n;
     end else if (finish) begin
       busy_q <= 1'b0;
     end
