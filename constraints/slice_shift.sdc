@@ -22,6 +22,9 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+# their setup and hold checks grow by the same share, late for setup and early for hold
+set_timing_derate -late 1.10 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 
 # every port at 40% of the scan period, from the mean clock arrival
 source /opt/signoff/sdc.tcl
