@@ -80,4 +80,12 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # core period; they run at 10 ns, which the shift mode times, so the flow repairs
   # only their hold
   set_false_path -setup -from [get_ports scan_en]
+
+  # test_mode is free in the flow as well, so that hold from the reset pins through the
+  # synchronizer bypass is repaired at every stage. The pins drive the whole reset tree
+  # through the bypass only in shift mode, which times its setup at the scan period, and
+  # test_mode itself is static, held by case analysis in both sign-off modes.
+  set_false_path -from [get_ports test_mode]
+  set bypass [get_pins {u_core_reset.u_select/A2 u_core_reset.u_early_select/A2 u_axil_reset.u_select/A2}]
+  set_false_path -setup -from $resets -through $bypass
 }

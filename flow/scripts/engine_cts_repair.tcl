@@ -3,10 +3,6 @@ proc read_timing_sdc {} {
   set ::clock_tree_built 1
   uplevel #0 source $::env(TIMING_SDC)
   set_propagated_clock [all_clocks]
-
-  # test mode bypasses the reset synchronizers, so the flow would time rst_n into every register
-  # at the core period. Shift mode times that path at the scan period.
-  set_case_analysis 0 [get_ports test_mode]
 }
 read_timing_sdc
 estimate_parasitics -placement

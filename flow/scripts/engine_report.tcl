@@ -36,5 +36,17 @@ foreach inst [$block getInsts] {
   puts $out [format "%s clk, slow: %.1f ps, driven by %s at %.2f %.2f" [$inst getName] \
     [get_property $pin arrival_max_rise] [[$gate getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# hold from the reset pins through the synchronizer bypass, which only the shift mode uses
+set bypass [get_pins {u_core_reset.u_select/A2 u_core_reset.u_early_select/A2 u_axil_reset.u_select/A2}]
+foreach corner {slow fast} {
+  set paths [find_timing_paths -from [get_ports {rst_n axil_rst_n}] -through $bypass -path_delay min -corner $corner]
+  if {[llength $paths] == 0} {
+    error "no hold path from the reset pins through the bypass at the $corner corner"
+  }
+  set path [lindex $paths 0]
+  puts $out [format "reset pins through the bypass, hold at %s: %.1f ps to %s" $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
 close $out
 puts [exec cat $::env(REPORTS_DIR)/$::env(STAGE)_summary.txt]
