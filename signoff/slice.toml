@@ -65,3 +65,7 @@ built = "build/pins/slice.csv"
 
 [power]
 workload = "test=workload"
+# the steady full-load window of the power table (scripts/power_ratios.sh), core cycles
+# 9,600 to 16,000, from the falling edge after rising edge 9,600 (edge n at 0.472 + 0.943 (n - 1) ns)
+from_ns = 9052.8
+to_ns = 15088.0
