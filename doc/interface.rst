@@ -23,8 +23,10 @@ Each reset pin feeds a two-stage synchronizer that asserts at once and releases
 on its own clock, followed by two ordinary flops in the same domain. All logic
 takes its reset from the last flop, so a reset is applied and released on
 clock edges. A reset takes effect at the third edge of its clock after the pin
-falls and ends at the fourth edge after the pin rises. With ``test_mode`` high
-the synchronizers are bypassed and the pin drives the reset directly.
+falls and ends at the fourth edge after the pin rises. ``axil_rst_n`` must
+stay low for at least three ``axil_clk`` cycles, so that its reset is applied
+before the pin rises. With ``test_mode`` high the synchronizers are bypassed
+and the pin drives the reset directly.
 
 Literal stream
 --------------
@@ -105,7 +107,8 @@ the previous block, wrapping from 7 to 0. The slice mask and the coder mode are
 read when the first byte of a block is accepted, so a change written in
 mid-block applies from the next block. When the chosen slice has no free input
 slot, the literal stream waits for it and does not skip to another slice. With
-the mask at zero the literal stream is not ready. A slice that is disabled
+the mask at zero the literal stream takes no first byte of a block, and a
+block already started is completed. A slice that is disabled
 while it holds blocks finishes them, and their frames keep their place in the
 order.
 
@@ -113,9 +116,10 @@ AXI4-Lite
 ---------
 
 The port follows AXI4-Lite with 12-bit addresses and 32-bit data, without
-``prot`` signals. It runs on ``axil_clk``. It takes one request at a time. When a
-write (address and data) and a read are both presented in the same cycle, the
-write is taken first and the read returns the value after the write.
+``prot`` signals. It runs on ``axil_clk``. It takes one request at a time, and
+takes a write's address and data in the same cycle. When a write (address and
+data) and a read are both presented in the same cycle, the write is taken first
+and the read returns the value after the write.
 
 =======================  ===  ==============
 Port                     Dir  Function
@@ -158,7 +162,7 @@ Offset   Name                Type  Reset        Fields
 0x008    ``CTRL``            RW    0x000000ff   7:0 slice mask, 9:8 coder mode (:doc:`coding`)
 0x00c    ``STATUS``          RO    \-           7:0 slice idle, 8 engine idle, 9 literal stream open
 0x010    ``COUNT_CLEAR``     WO    \-           0: writing 1 clears every counter; reads 0
-0x020    ``BLOCKS_IN``       RO    0            blocks accepted
+0x020    ``BLOCKS_IN``       RO    0            blocks accepted, counted at their first byte
 0x024    ``FRAMES_OUT``      RO    0            frames sent (last beat taken)
 0x028    ``BYTES_IN``        RO    0            literal bytes accepted
 0x02c    ``WORDS_OUT``       RO    0            16-byte frame words sent
@@ -170,13 +174,17 @@ Offset   Name                Type  Reset        Fields
 0x044    ``KEEP_ERRORS``     RO    0            malformed literal beats taken (release 1.1)
 =======  ==================  ====  ===========  ===============================================
 
+Bits that the table does not list read 0 and ignore writes.
+
 ``STATUS`` bit 8 is high when every slice is idle and no block or frame is in
 the engine. Bit 9 is high when the literal stream may take a beat apart from
 flow control, that is once every slice has reported idle after the core
 reset. The four coder counters count when a slice decides its coder, so
 their sum can lead ``FRAMES_OUT`` by the frames still in the engine.
 ``BUILD_MAX`` holds the longest build reported by any slice, and
-``COUNT_CLEAR`` clears it too. A build's cycles leave out the time that it
+``COUNT_CLEAR`` clears it too. The builder runs for every block in every mode
+(a block of one symbol stops after the sum), and each build counts.
+A build's cycles leave out the time that it
 waits for the lanes to finish the previous block, so the figure is the
 builder's own work and does not depend on traffic. A clear and a count in the same cycle leave the
 counter at zero.
@@ -234,7 +242,7 @@ its side as well. ``LANES`` is a parameter from 1 to 3 (2 here).
 Port                   Dir  Function
 =====================  ===  ==================================================================================================
 ``clk``                in   gated core clock from the engine
-``rst_n``              in   synchronous reset, active low, registered in the engine
+``rst_n``              in   synchronous reset, active low for at least two cycles, registered in the engine
 ``in_valid``           in   a word of the current block is on ``in_data``
 ``in_data[127:0]``     in   16 block bytes
 ``in_bytes[4:0]``      in   valid bytes of the word, 1 to 16, fewer than 16 only with ``in_last`` (0 to 16 after a malformed beat)

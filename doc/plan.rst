@@ -38,9 +38,16 @@ Throughput
 Each lane counts one byte a cycle, so a slice with two lanes counts a
 4,096-byte block in 2,048 cycles. The code builder then takes at most 2,000
 cycles, while the lanes encode the previous block alongside the next count. A
-slice therefore finishes a block every 2,048 + 2,000 = 4,048 cycles at most,
-and eight slices give one block every 506 cycles, under the 512-cycle target
-(8.48 GB/s at 1.06 GHz). With one lane the count alone takes 4,096 cycles,
+slice's cycles per block are the count, the build and about 140 other cycles.
+The longest build found takes 1,759 cycles, in 4,096-byte blocks of 90 byte
+values with counts 90 down to 1 and one further byte. At full rate with every
+slice enabled, the engine takes 493.2 cycles for each such block, so a slice
+takes 8 x 493.2 = 3,946 cycles, which is 2,048 + 1,759 + 139. The 512-cycle
+target (8.48 GB/s at 1.06 GHz) allows 8 x 512 = 4,096 cycles a slice, so it
+holds for builds up to about 1,900 cycles (4,096 - 2,048 - 139 = 1,909), 150
+cycles above the longest found. A build at the 2,000-cycle limit would take
+2,048 + 2,000 + 139 = 4,187 cycles a slice, 523 a block, above the target.
+With one lane the count alone takes 4,096 cycles,
 which misses the target whatever the builder does, so one lane is ruled out. A frame of at most 281 words takes 281 cycles on the
 output link plus the credit round trip, so the merger is not the limit.
 
@@ -188,7 +195,8 @@ A plan that stopped the level pipeline after ``2n - 2`` items at level 1 and
 read each level's leaf count there gives wrong lengths, because the deeper
 levels run ahead of what the top level takes. Counting leaves per run removes
 that error. The package-merge time depends on the histogram, so the longest
-build (1,745 cycles) comes from a search over histograms and is not a bound.
+build of the bench (1,745 cycles) comes from a search over histograms and is
+not a bound.
 Step 6 waits for the lanes to finish the previous block and for its table
 copy. That wait is not part of the build time that ``BUILD_MAX`` reports.
 
