@@ -142,10 +142,17 @@ foreach bterm [$block getBTerms] {
 # beside it where none lies within reach.
 set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
 set reset_width [expr {$reset_master == "NULL" ? 0 : [$reset_master getWidth]}]
+set stranded 0
+set skipped {}
 if {$reset_master != "NULL"} {
   while 1 {
     set worst {}
+    set cell_index -1
     foreach cell $near_reset {
+      incr cell_index
+      if {$cell_index in $skipped} {
+        continue
+      }
       lassign $cell inst x y
       set nearest Inf
       foreach island $islands {
@@ -156,13 +163,13 @@ if {$reset_master != "NULL"} {
         }
       }
       if {$nearest > $reach && ($worst == {} || $nearest > [lindex $worst 0])} {
-        set worst [list $nearest $x $y]
+        set worst [list $nearest $x $y $cell_index]
       }
     }
     if {$worst == {}} {
       break
     }
-    lassign $worst - x y
+    lassign $worst - x y worst_index
     set closest -1
     set closest_distance Inf
     set index 0
@@ -178,7 +185,13 @@ if {$reset_master != "NULL"} {
     if {$closest >= 0 && $closest_distance <= $reach} {
       lset islands $closest 1 1
     } else {
-      lappend islands [list [lrange [spare_spot $pieces $x $y [expr {$island_width + $reset_width}] $row_height] 0 2] 1]
+      set island [list [lrange [spare_spot $pieces $x $y [expr {$island_width + $reset_width}] $row_height] 0 2] 1]
+      lappend islands $island
+      lassign [spare_centre $island $island_width $row_height] island_x island_y
+      if {hypot($island_x - $x, $island_y - $y) > $reach} {
+        lappend skipped $worst_index
+        incr stranded
+      }
     }
   }
 }
@@ -219,6 +232,13 @@ while 1 {
     lassign $cell - x y
     lset nearest $index [expr {min($distance, hypot($island_x - $x, $island_y - $y))}]
     incr index
+  }
+
+  # Global placement can leave a cell over a macro, out of reach of every row. Its legal place
+  # will lie in a row, so the island at the nearest spot stays and the cell is not chased again.
+  if {[lindex $nearest $worst] > $reach} {
+    lset nearest $worst 0
+    incr stranded
   }
 }
 
@@ -371,5 +391,5 @@ foreach island $islands {
     }
   }
 }
-puts [format "spare cells: %d islands (%d on the grid, %d in gaps), %d flops, %d reset flops, %.1f um2" \
-  $number $grid_count $gaps $flops $resets [expr {$area / double($dbu * $dbu)}]]
+puts [format "spare cells: %d islands (%d on the grid, %d in gaps), %d flops, %d reset flops, %.1f um2, %d cells out of reach of every row" \
+  $number $grid_count $gaps $flops $resets [expr {$area / double($dbu * $dbu)}] $stranded]
