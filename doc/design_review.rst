@@ -11,7 +11,9 @@ KEEP_ERRORS ECO of release 1.1 the ECO rows. The low-power revision (release
 LPR rows, found by one more review of the changed plan against the
 requirements alone. The SP rows come from a review of the plan's tape-out
 base with spare cells (release 2.1) against the requirements, the kit's cell
-list and the sign-off command's help. Each row gives the failing case, its
+list and the sign-off command's help. The RS rows come from a reading of the
+2.1 base against the interface's reset behaviour and the requirements' power,
+IR and timing rules. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. The status of each test
 is kept in :doc:`verification`.
 
@@ -402,3 +404,45 @@ is kept in :doc:`verification`.
        database.
      - The hand-off's tie map, checked against the routed database (run
        027), and the trial metal-only change that flips one bit (run 028).
+   * - RS-1
+     - serious
+     - The AXI4-Lite port latched a request on its one-cycle ready alone, so
+       a master that dropped its valids with ``axil_rst_n`` had its write
+       performed and answered before the port's own reset applied.
+     - A request is taken only at an edge where its ready and its valids are
+       all high.
+     - ``make axil-bench``, valids dropped with the pin after a ready edge
+       (run 029).
+   * - RS-2
+     - serious
+     - A request taken at the edge where a one-cycle core reset pulse shows
+       on the early reset was not executed, since the core copies the toggle
+       in reset, and was answered OKAY with stale data. The port sampled
+       that reset only while busy.
+     - A request taken while the early core reset is low is flagged and
+       finishes with SLVERR and zero data.
+     - ``make axil-bench``, pulses of one cycle and of less than one swept
+       across a read and a write (run 029).
+   * - RS-3
+     - moderate
+     - Sign-off power and the IR drop at that power averaged the whole
+       workload run, start-up and drain included, about 80% of full load.
+     - Both configurations take the power table's steady full-load window,
+       cycles 9,600 to 16,000 (``[power] from_ns``, ``to_ns``).
+     - Whole sign-off at both levels (run 029).
+   * - RS-4
+     - minor
+     - The SRAMs' setup and hold checks kept their typical 50 ps at SS and
+       FF while their delays were derated, so SRAM slacks were about 5 ps
+       optimistic.
+     - ``set_timing_derate -cell_check`` of 1.10, late for setup and early
+       for hold, in both slice modes.
+     - Whole sign-off at both levels (run 029).
+   * - RS-5
+     - minor
+     - The flow held ``test_mode`` at 0 from the tree stage on, so no repair
+       saw hold from the reset pins through the synchronizer bypass, which
+       only the shift mode times.
+     - ``test_mode`` is free in the flow, its own paths are false, and the
+       bypass paths from the pins are false for setup only.
+     - The engine's stage reports give that hold at both corners (run 029).

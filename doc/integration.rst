@@ -475,7 +475,8 @@ Known weaknesses
 ----------------
 
 * The SRAM macros have typical timing views only. Their timing at SS and FF
-  is the typical view scaled by the sign-off's derate, so every slack that
+  is the typical view scaled by the sign-off's derate, delays and setup and
+  hold checks alike, so every slack that
   ends at an SRAM pin is an estimate, as are all SRAM power and the IR drop
   that rests on it.
 * Mutants that the bench does not catch are written down in

@@ -128,7 +128,10 @@ Bench                              What it checks
                                    count
 ``tb/unit/enc_slice_tb.sv``        twelve blocks through one slice: frame lengths, header
                                    fields, credits, idle and SRAM enables
-``tb/unit/enc_axil_unit_tb.sv``    AXI4-Lite port and registers, both resets alone
+``tb/unit/enc_axil_unit_tb.sv``    AXI4-Lite port and registers, both resets alone,
+                                   valids dropped with ``axil_rst_n`` while a ready is
+                                   high, and core reset pulses of one cycle and of less
+                                   than one swept across a request (``make axil-bench``)
 ``tb/unit/enc_engine_unit_tb.sv``  dispatch and merge with a behavioural slice
 =================================  ==========================================================
 
@@ -339,6 +342,22 @@ run is one of the bench's runs at both levels, which the sign-off's coverage
 and mutants therefore run too, and the wrap bench is
 ``tb/checks/enc_keep_errors_wrap_tb.sv``, which ``make keep-errors-wrap`` runs
 on ``rtl/`` in ``make ci`` and ``make signoff``.
+
+AXI4-Lite resets
+----------------
+
+``make axil-bench`` runs the AXI4-Lite unit bench in ``make ci`` and ``make
+signoff``. A master that drops AWVALID and WVALID, or ARVALID, with the
+``axil_rst_n`` pin while the port's ready is high must leave no effect and get
+no response: ``CTRL`` keeps 0x20d, a ``COUNT_CLEAR`` clears nothing, and the
+next read returns its own register. Core reset pulses of one ``clk`` cycle and
+of less than one are swept across a read of ``ID``, a read of the hole at
+0x014 and a write of ``CTRL``, at 35 offsets covering both phases of
+``axil_clk``. Each request must get exactly one response, SLVERR only if it was
+taken before the reset ended, zero data with SLVERR, and OKAY for a write only
+if ``CTRL`` holds the written value afterwards. Pulses of two and four cycles
+are the control. The bench fails 35 of its 4,389 checks on the port of
+``ffe964b``.
 
 Release 2.0
 -----------
