@@ -440,8 +440,10 @@ def build(arguments, check):
             raise Failure(f"{instance}/{pin} takes its activity from '{origin}', not from the simulation")
         return density, duty
 
+    # a register whose output is on no net drives nothing and counts no toggles
     registers = collections.defaultdict(lambda: [0, 0.0, 0.0])
     register_activity = {}
+    unconnected = []
     for name, record in records.items():
         if record["role"] != "register":
             continue
@@ -450,9 +452,17 @@ def build(arguments, check):
         if output is None:
             raise Failure(f"no activity for the output of {name}")
         edges = activity_of(name, "CLK")[0] * period / 2
-        toggles = activity_of(name, output, ("saif",))[0] * period
+        if pins[(name, output)][2] == "unconnected":
+            unconnected.append(name)
+            toggles = 0.0
+        else:
+            toggles = activity_of(name, output, ("saif",))[0] * period
         register_activity[name] = (edges, toggles)
         add(registers[(record["level"], record["unit"])], [1, edges, toggles])
+    # only spare flops may leave their output open
+    functional = sorted(name for name in unconnected if not re.split(r"[/.]", name)[-1].startswith("spare_"))
+    check(not functional, f"{len(unconnected)} spare registers with an output on no net, counted without toggles"
+          + (f", but {len(functional)} functional ones too ({', '.join(functional[:3])})" if functional else ""))
 
     srams = sram_activity([rows[name] for name in records if records[name]["role"] == "sram"],
                           pins, core_period, arguments.run)

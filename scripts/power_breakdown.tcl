@@ -85,7 +85,12 @@ foreach cell $clocked {
     set name [get_property $pin lib_pin_name]
     if {[get_property $pin is_register_clock] || [get_property $pin direction] eq "output" && [string match Q* $name]
         || $name in {clk rclk wclk ce_in we_in ren_in wen_in}} {
-      puts $table [join [list [get_full_name $pin] {*}[get_property $pin activity]] \t]
+      set activity [get_property $pin activity]
+      # an output on no net (a spare flop's) has nothing that the simulation could record
+      if {[get_property $pin direction] eq "output" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        set activity [lreplace $activity 2 2 unconnected]
+      }
+      puts $table [join [list [get_full_name $pin] {*}$activity] \t]
     }
   }
 }
