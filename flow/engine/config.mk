@@ -116,6 +116,15 @@ export STREAM_FENCE_REACH_UM = 0.5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 10
 
+# The AXI4-Lite outputs hold 80 ps longer than their budget during that repair. Flat timing's
+# timer takes the late clock arrival at the budget's reference pin for an output's hold check,
+# up to 50 ps after the sign-off's early one (scripts/README.rst, flat timing). Their setup
+# budget is 940 ps of the 1,886 ps axil_clk period.
+export ROUTED_OUTPUT_HOLD_PORTS = s_axil_awready s_axil_wready s_axil_bresp s_axil_bvalid \
+	s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid
+export ROUTED_OUTPUT_HOLD_CLOCK = axil_clk
+export ROUTED_OUTPUT_HOLD_EXTRA = 80
+
 # final report and GDS, with the routed slice inside
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/engine_layer_rc.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
