@@ -59,3 +59,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,f7de1e6,engine,final,33.0,0,13.2,0,,3824.0,release 2.1 base: 60 spare islands (665 cells 72.8 um2) and 8 revision tie pairs; partial sign-off passed; spare flops on segment gates only
 028,f7de1e6,engine,eco revision,33.0,0,13.2,0,0,3824.0,trial metal-only change of revision bit 1 through spare_11_buf; frozen base_layers 0 changes; 0 cells added moved removed resized; 4 nets rerouted; partial sign-off 20 passed (power_mw goal unmeasured)
 026,cf5d3a2,engine,release,48.8,0,5.1,0,0,3677.2,release 2.0: signoff run --release in the same clone; SIGNOFF PASS 31 (record included); drc 564 windows
+029,7b3876b,slice,final,24.0,0,5.9,0,0,8312.1,make signoff from a clean clone; SIGNOFF PASS 29; power_mw 25.73 over the full-load window; IR 0.299% VDD 0.295% VSS
+029,7b3876b,engine,final,59.8,0,18.8,0,0,3811.4,make signoff from a clean clone; SIGNOFF PASS 30; power_mw 215.42; IR 0.924% VDD 0.943% VSS; own checks 24 of 26 (flat-timing shift FF hold -2.77 ps at s_axil_arready; power-breakdown on open spare outputs)
