@@ -114,11 +114,10 @@ is asserted in the idle run. The standard-cell power of the engine is 3.29%
 of full load when idle and 27.27% with two slices busy (limits 15% and 38%,
 run 017).
 
-The slice's sign-off run measures ``gen_slice[0]`` over the whole
-``workload`` run, start-up included, and gives 45.71 mW. Of that, 37.92 mW is
-SRAM power in Liberty and 7.79 mW is standard cells. At the engine the
-sign-off command counts every slice at 45.71 mW and gives 374.0 mW in all
-(run 017).
+The slice's sign-off run measures ``gen_slice[0]`` over the power table's
+full-load window and gives 25.73 mW, of which 17.23 mW is SRAM power in
+Liberty. At the engine the sign-off command counts every slice at 25.73 mW
+and gives 215.42 mW in all (run 029).
 
 Since release 2.0 each SRAM wrapper gates its macro's clock with the access
 of the same cycle, so a macro sees a clock edge only when it is read or
@@ -126,9 +125,9 @@ written, while the core reset is asserted, and in scan shift. Both clock pins
 of a register file are driven by one gated net. In ``shift`` every gate is
 open, so the macros take reads and writes from whatever the chains hold, and
 their contents are not kept across a scan test. The power table above is
-written by ``make signoff`` and holds release 2.0's runs (run 025), while the
-figures in the paragraphs between it and this one are release 1.0's (run
-017).
+written by ``make signoff`` and holds run 029, while the access rates and
+shares in the paragraphs between it and the sign-off figures are release
+1.0's (run 017).
 
 Static IR drop
 --------------
@@ -136,28 +135,30 @@ Static IR drop
 The limit is 3% of the supply at 1.25 times full-load power, that is 2.4% at
 full load. The engine takes 1.8% and each slice 0.6%. The sign-off command
 solves the static drop of each rail at full-load power with ideal supplies,
-at the slice's M6 pins or at the engine's bumps. Each SRAM draws its Liberty
-power and, at the engine, each slice draws the power of its own sign-off run
-at its supply pins.
+at the slice's M6 pins or at the engine's bumps. Its power is the average of
+cycles 9,600 to 16,000 of the ``workload`` run, the window of the power
+table (``[power] from_ns`` and ``to_ns``). Each SRAM draws its Liberty power
+and, at the engine, each slice draws the power of its own sign-off run at
+its supply pins.
 
-=======  ====  ========================  =============================  =====
-Level    Net   Liberty basis             Specification's basis (est.)   Limit
-=======  ====  ========================  =============================  =====
-slice    VDD   0.439% (3.07 mV)          0.439% (3.07 mV)               0.6%
-slice    VSS   0.483% (3.38 mV)          0.483% (3.38 mV)               0.6%
-engine   VDD   1.623% (11.36 mV)         0.814% (5.70 mV)               1.8%
-engine   VSS   1.669% (11.68 mV)         0.825% (5.77 mV)               1.8%
-=======  ====  ========================  =============================  =====
+=======  ====  ========================  =====
+Level    Net   Liberty basis (run 029)   Limit
+=======  ====  ========================  =====
+slice    VDD   0.299% (2.09 mV)          0.6%
+slice    VSS   0.295% (2.06 mV)          0.6%
+engine   VDD   0.924% (6.47 mV)          1.8%
+engine   VSS   0.943% (6.60 mV)          1.8%
+=======  ====  ========================  =====
 
-The Liberty basis is the sign-off's own figure, from the whole sign-off runs
-of run 017. The specification's basis comes from ``power,ir`` runs of the
-sign-off command on copies of the configurations (below); the engine's was
-made on the layout of run 017 (the same netlist and DEF), and the slice's
-on the unchanged slice of run 016. The two levels add up to 2.15% on VSS at
-full load, within the 2.4%.
+The slice's sign-off run measures ``gen_slice[0]`` over that window and gives
+25.73 mW, of which 17.23 mW is SRAM power in Liberty. At the engine every
+slice counts at 25.73 mW, and the engine gives 215.42 mW. The two levels add
+up to 1.24% on VSS at full load, within the 2.4%. The specification's basis
+of the SRAMs draws less current everywhere (below), so these figures bound
+its drop.
 
 ``[power] macro_mw`` adds its figure to the power that Liberty gives each
-instance of the macro, and does not replace it. With 1.5 mW for
+instance of the macro, and does not replace it. In run 017, with 1.5 mW for
 ``fakeram_256x64`` and 0.8 mW for ``fakeregfile_64x64`` in a copy of
 ``signoff/slice.toml``, the slice's power rose from 45.71 mW to 62.31 mW
 (45.71 + 10 x 1.5 + 2 x 0.8), and the solver's input for
@@ -184,8 +185,8 @@ node from 1.65 mV to 0.40 mV.
 At full load every SRAM instance draws more in Liberty than on the
 specification's basis: at least 2.985 mW against at most 1.212 mW for a
 256x64 SRAM, and at least 5.842 mW against at most 1.278 mW for a register
-file (``make power-table``, which fails otherwise). In the slice's sign-off
-run they draw 2.72 to 2.73 mW and 5.32 mW. Every load current is then no
+file (``make power-table``, which fails otherwise). In run 017's slice
+sign-off, over the whole run, they drew 2.72 to 2.73 mW and 5.32 mW. Every load current is then no
 larger on the specification's basis, and the static drop of a resistive grid
 with fixed sources cannot rise when a load current falls, so the Liberty
 figures that are signed off bound the drop on the specification's basis.

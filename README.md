@@ -11,21 +11,29 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as two hardened levels: `slice`
 
 ![Routed engine with the supply hidden: eight slices in two rows, the spine logic in the channel between them, and the stream wires on M7 crossing the lower row from the south edge](doc/pictures/engine_routed_signals.png)
 
-**Status: release 2.0 (commit `cf5d3a2`), SIGNOFF PASS at both levels.**
-Release 2.0 has the function of release 1.1 with less full-load power, and
-its RTL is frozen at `e73687c`. `make signoff` from a clean clone of
-`cf5d3a2` (run 026, `runs/026-make-signoff.rst`) gave slice SIGNOFF PASS (29
-checks) and engine SIGNOFF PASS (30 checks), and all 23 of the project's own
-checks passed. Every figure equals that of run 025, the earlier run of the
-same design. `signoff run --release` then passed at both levels in the same
-clone (30 and 31 checks). `tb/pending` is
-empty, and the known weaknesses are listed in `doc/integration.rst`.
+**Status: release 2.0 (commit `cf5d3a2`) is the last release.** `main`
+holds the base of release 2.1 (spare-cell islands, a metal revision number in
+the `ID` register and base-layer fingerprints, run 027) with an AXI4-Lite
+port that takes a request only with its valids high and answers SLVERR to
+one taken as a core reset acts (design review rows RS-1 to RS-5). Sign-off
+power and IR drop are taken over the steady full-load window, the SRAMs'
+setup and hold checks are derated, and the flow repairs hold from the reset
+pins through the test-mode bypass.
 
-Release 2.1, in progress on `main`, adds spare-cell islands at both levels, a
-metal revision number in the `ID` register and base-layer fingerprints, and
-a metal-only form of the layout ECO flow (run 027, `runs/027-spare-base.rst`).
-Its clean `make signoff` and release runs have not been made yet.
-Earlier releases and their figures are in
+`make signoff` from a clean clone of `7b3876b` (run 029,
+`runs/029-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
+SIGNOFF PASS (30 checks). Of the project's 26 own checks, `flat-timing`
+failed (shift-mode hold -2.77 ps at `s_axil_arready` at FF, +18.84 ps in the
+sign-off) and `power-breakdown` stopped on the spare reset flops' open
+outputs. `489338e` and `46752dc` mend both, and run 030 repeats the engine with them (see `runs/`).
+`tb/pending` is empty, and the known weaknesses are listed in
+`doc/integration.rst`. Release 2.0's RTL is frozen at `e73687c` and signed off
+by run 026.
+
+The trial metal-only change of run 028 (`eco/revision`,
+`signoff/engine_revision.toml`) ran at `4d82c5d` on that commit's base
+layers. The layout of run 029 replaced them, and the trial has not been run
+on it. Earlier releases and their figures are in
 [doc/releases.rst](doc/releases.rst). Releases 1.0 (`5e47f96`) and 1.1
 (`f9d92f6`) are rebuilt from their own commits with `make signoff`.
 
@@ -36,35 +44,35 @@ at TT under full load, unless the row says otherwise. Each figure names its
 run in `runs/`. Figures marked (est.) rest on the SRAMs' typical-only timing
 views or on an SRAM power estimate.
 
-| Target | Limit | Release 2.0 | Run |
+| Target | Limit | `main` | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps, no negative slack | setup +18.9 ps, hold +1.1 ps, worst of every mode and corner (est. at SRAM pins) | 026 |
-| Core clock, engine | 943 ps, no negative slack | setup +48.8 ps, hold +5.1 ps, worst of every mode and corner | 026 |
-| Flat timing across the hierarchy | no negative slack | func setup +18.53 ps, hold +5.71 ps; shift setup +4,904.54 ps, hold +5.35 ps | 026 |
-| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -8.6 / -9.0 / -7.8 ps at SS / TT / FF | 026 |
-| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 266.8 ps | 026 |
-| SRAM gate requests | no negative slack at SS | worst +58.9 ps, branch 74.2 ps | 026 |
-| Throughput | at most 512 cycles per block | 397.22 | 026 (bench) |
-| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest found by the builder bench | 026 (bench); `doc/verification.rst` |
-| Sign-off power (`power_mw`), slice / engine | at most 29.3 / 243.0 mW | 20.44 / 171.51 mW | 026 |
-| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.33 / 76.28 mW | 026 |
-| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.74% / 27.67% | 026 |
-| SRAM enables in an idle slice | none | none (454 checks) | 026 |
-| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.232% / 0.736%, VSS 0.227% / 0.749% (est.) | 026 |
-| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 026 |
+| Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 029 |
+| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +18.8 ps, worst of every mode and corner | 029 |
+| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps, hold +5.87 ps; shift setup +4,898.18 ps, hold **-2.77 ps** at `s_axil_arready` (FF) | 029 |
+| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 029 |
+| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 029 |
+| SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 029 |
+| Throughput | at most 512 cycles per block | 397.22 | 029 (bench) |
+| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest in the builder bench | 029 (bench); `doc/verification.rst` |
+| Sign-off power (`power_mw`) at full load, slice / engine | at most 29.3 / 243.0 mW | 25.73 / 215.42 mW | 029 |
+| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.654 / 79.02 mW | 029 |
+| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.69% / 27.64% | 029 |
+| SRAM enables in an idle slice | none | none (454 checks) | 029 |
+| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.299% / 0.924%, VSS 0.295% / 0.943% (est.) | 029 |
+| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 029 |
 | Slice utilization at start | 54% | 54.09% at the floorplan that set the frozen outline | 017 |
 | Channels between slices | at most 10 um | 5.18 to 5.62 um in the frozen floorplan | 017 |
-| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,563 and 12,555 | 026 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.65% | 026 |
-| SLVT share | at most 25% | slice 5.02%, engine 2.56% | 026 |
-| Scan chains | 360 to 400 flops, within 10% | slice 30 x 382-383, engine 13 x 391-392 | 026 |
-| DRC | no class beyond a stock block's | pass at both levels (engine on 564 windows) | 026 |
-| LVS | pass | pass at both levels | 026 |
-| Coverage | lines and branches at least 90% | pass at both levels | 026 |
-| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 026 |
+| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,822 and 12,605 | 029 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.63% | 029 |
+| SLVT share | at most 25% | slice 4.19%, engine 2.94% | 029 |
+| Scan chains | 360 to 400 flops, within 10% | slice 30 x 384-385, engine 13 x 396-397, spare flops included | 029 |
+| DRC | no class beyond a stock block's | pass at both levels | 029 |
+| LVS | pass | pass at both levels | 029 |
+| Coverage | lines and branches at least 90% | pass at both levels | 029 |
+| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 029 |
 | CI | about 20 minutes | 1,479 s in a clean clone with an empty HOME, beside sign-off runs | CI dry run of `2861f3b` |
 
-Power at TT in mW for each workload (run 026, `doc/power_table.rst`) is
+Power at TT in mW for each workload (run 029, `doc/power_table.rst`) is
 given with the SRAMs on the specification's basis (1.5 mW per 256x64 SRAM and
 0.8 mW per 64x64 register file at one access a cycle, scaled by their
 measured enables) and on the kit's Liberty, which charges every SRAM clock
@@ -73,11 +81,11 @@ the breakdown by unit is `doc/power_breakdown.rst`.
 
 | Workload | Cells | of which clock | SRAM, spec. (est.) | Total, spec. (est.) | SRAM, Liberty (est.) | Total, Liberty (est.) |
 |---|---|---|---|---|---|---|
-| Slice, full load | 8.333 | 2.882 | 5.929 | 14.261 | 17.260 | 25.592 |
-| Slice, idle | 0.057 | 0.013 | 0.000 | 0.057 | 1.547 | 1.604 |
-| Engine, full load | 76.28 | 26.04 | 47.43 | 123.71 | 138.08 | 214.36 |
-| Engine, two slices | 21.10 | 8.04 | 11.89 | 33.00 | 43.89 | 65.00 |
-| Engine, idle | 2.853 | 2.132 | 0.000 | 2.853 | 12.374 | 15.227 |
+| Slice, full load | 8.654 | 3.116 | 5.929 | 14.583 | 17.265 | 25.919 |
+| Slice, idle | 0.054 | 0.015 | 0.000 | 0.054 | 1.547 | 1.601 |
+| Engine, full load | 79.02 | 28.03 | 47.43 | 126.45 | 138.12 | 217.14 |
+| Engine, two slices | 21.84 | 8.59 | 11.89 | 33.73 | 43.90 | 65.74 |
+| Engine, idle | 2.914 | 2.230 | 0.000 | 2.914 | 12.374 | 15.288 |
 
 IR maps are in `doc/pictures/ir_*.png`, and the routed engine with its supply
 straps in `doc/pictures/engine_routed.png`.
@@ -88,10 +96,11 @@ The RTL of releases 1.0 and 1.1 is frozen at `7e2c0e4` and that of release
 2.0 at `e73687c`. After the first freeze, release 2.0 took the `KEEP_ERRORS`
 change into `rtl/` (`c5fe001`) and changed the RTL for power alone
 (`2415da1`, `e73687c`), each change for a reason given in
-`doc/power_breakdown_1_1.rst` (run 021). The RTL of release 2.1 is frozen at
+`doc/power_breakdown_1_1.rst` (run 021). The RTL of release 2.1 was frozen at
 `c347428`, whose one change reads the `ID` register's low byte from the tie
 pairs of `rtl/enc_revision.v`, for the reason in the design review's row SP-4
-(`doc/design_review.rst`). The outlines, pin order, floorplan and bumps stay
+(`doc/design_review.rst`). `64b23b9` then changed `rtl/enc_axil_port.v`
+alone, for the reasons in rows RS-1 and RS-2. The outlines, pin order, floorplan and bumps stay
 frozen as they were.
 
 | Level | Die (um) | Area (um2) | Basis |
@@ -111,7 +120,8 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the `KEEP_ERRORS` wrap bench and the builder unit bench, places the
+levels, the `KEEP_ERRORS` wrap bench, the builder unit bench and the AXI4-Lite
+unit bench (`make axil-bench`), places the
 slice, proves the globally placed netlist equal to the RTL, runs `signoff
 run --early` at both levels and checks the floorplan and scan targets
 (`scripts/ci.sh`).
@@ -119,7 +129,7 @@ run --early` at both levels and checks the floorplan and scan targets
 `make signoff` takes both levels from a clean checkout to GDS, runs the whole
 sign-off at each and then the project's own checks, the power table, IR maps
 and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 on a machine
-of its own (run 025), and 12,355 s beside other work (run 026).
+of its own (run 025), and 5,519 s for run 029.
 Other targets are `make bench`, `keep-errors-wrap`, `builder-bench`,
 `sram-edges`, `memory-gates`, `spare-distance`, `power-breakdown`, `model-check`, `synth-slice`,
 `synth-engine`, `place-engine` and `handoff`, which writes the views of both
