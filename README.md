@@ -70,7 +70,7 @@ views or on an SRAM power estimate.
 | LVS | pass | pass at both levels | 029 |
 | Coverage | lines and branches at least 90% | pass at both levels | 029 |
 | Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 029 |
-| CI | about 20 minutes | 1,479 s in a clean clone with an empty HOME, beside sign-off runs | CI dry run of `2861f3b` |
+| CI | about 20 minutes | 1,051 s in a clean clone with an empty HOME, beside a sign-off run | CI dry run of `53aafd6` |
 
 Power at TT in mW for each workload (run 029, `doc/power_table.rst`) is
 given with the SRAMs on the specification's basis (1.5 mW per 256x64 SRAM and
