@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_build_max_cycles,1164
 engine,bench_cycles_per_block,397.22
 engine,bench_slice_period_max_cycles,3214
-engine,cell_area_um2,3811.36
+engine,cell_area_um2,3818.53
 engine,core_area_um2,28546.3
 engine,die_area_um2,274259
 engine,excepted_endpoints,267
 engine,exceptions,6
-engine,hold_slack_ns,0.018841
+engine,hold_slack_ns,0.02122
 engine,max_delays_ns,0.943
 engine,period_ns,0.943
-engine,power_mw,215.42
+engine,power_mw,215.421
 engine,setup_slack_ns,0.059794
 engine,synth_cells,12605
 engine,timed_endpoints,25372
-engine,wire_length_um,626058
+engine,wire_length_um,626144
 engine_eco,bench_build_max_cycles,1164
 engine_eco,bench_cycles_per_block,397.22
 engine_eco,bench_slice_period_max_cycles,3214

@@ -22,10 +22,15 @@ pins through the test-mode bypass.
 
 `make signoff` from a clean clone of `7b3876b` (run 029,
 `runs/029-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
-SIGNOFF PASS (30 checks). Of the project's 26 own checks, `flat-timing`
+SIGNOFF PASS (30 checks), with 24 of the 26 own checks passing. `flat-timing`
 failed (shift-mode hold -2.77 ps at `s_axil_arready` at FF, +18.84 ps in the
 sign-off) and `power-breakdown` stopped on the spare reset flops' open
-outputs. `489338e` and `46752dc` mend both, and run 030 repeats the engine with them (see `runs/`).
+outputs. `489338e` and `46752dc` mend both. Run 030
+(`runs/030-engine-output-hold.rst`) laid the engine out again at `dafeeaa`
+beside run 029's slice: engine SIGNOFF PASS (30 checks) and flat timing
+passed, but its last five own steps (power runs, power table and breakdown,
+pictures, hand-off) did not run, so the current `main` has no whole run with
+every own check passing yet. Engine rows below name the run they come from.
 `tb/pending` is empty, and the known weaknesses are listed in
 `doc/integration.rst`. Release 2.0's RTL is frozen at `e73687c` and signed off
 by run 026.
@@ -47,8 +52,8 @@ views or on an SRAM power estimate.
 | Target | Limit | `main` | Run |
 |---|---|---|---|
 | Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 029 |
-| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +18.8 ps, worst of every mode and corner | 029 |
-| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps, hold +5.87 ps; shift setup +4,898.18 ps, hold **-2.77 ps** at `s_axil_arready` (FF) | 029 |
+| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +21.2 ps, worst of every mode and corner | 030 |
+| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps, hold +5.87 ps; shift setup +4,897.83 ps, hold +5.87 ps (run 029: -2.77 ps at `s_axil_arready`) | 030 |
 | `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 029 |
 | Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 029 |
 | SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 029 |
