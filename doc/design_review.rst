@@ -412,7 +412,7 @@ is kept in :doc:`verification`.
      - A request is taken only at an edge where its ready and its valids are
        all high.
      - ``make axil-bench``, valids dropped with the pin after a ready edge
-       (run 029).
+       (run 031).
    * - RS-2
      - serious
      - A request taken at the edge where a one-cycle core reset pulse shows
@@ -422,14 +422,14 @@ is kept in :doc:`verification`.
      - A request taken while the early core reset is low is flagged and
        finishes with SLVERR and zero data.
      - ``make axil-bench``, pulses of one cycle and of less than one swept
-       across a read and a write (run 029).
+       across a read and a write (run 031).
    * - RS-3
      - moderate
      - Sign-off power and the IR drop at that power averaged the whole
        workload run, start-up and drain included, about 80% of full load.
      - Both configurations take the power table's steady full-load window,
        cycles 9,600 to 16,000 (``[power] from_ns``, ``to_ns``).
-     - Whole sign-off at both levels (run 029).
+     - Whole sign-off at both levels (run 031).
    * - RS-4
      - minor
      - The SRAMs' setup and hold checks kept their typical 50 ps at SS and
@@ -437,7 +437,7 @@ is kept in :doc:`verification`.
        optimistic.
      - ``set_timing_derate -cell_check`` of 1.10, late for setup and early
        for hold, in both slice modes.
-     - Whole sign-off at both levels (run 029).
+     - Whole sign-off at both levels (run 031).
    * - RS-5
      - minor
      - The flow held ``test_mode`` at 0 from the tree stage on, so no repair
@@ -445,4 +445,5 @@ is kept in :doc:`verification`.
        only the shift mode times.
      - ``test_mode`` is free in the flow, its own paths are false, and the
        bypass paths from the pins are false for setup only.
-     - The engine's stage reports give that hold at both corners (run 029).
+     - The engine's final stage report gives that hold: +211.9 ps at the
+       slow corner and +96.3 ps at the fast one (run 031).

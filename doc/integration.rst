@@ -117,7 +117,7 @@ run 017).
 The slice's sign-off run measures ``gen_slice[0]`` over the power table's
 full-load window and gives 25.73 mW, of which 17.23 mW is SRAM power in
 Liberty. At the engine the sign-off command counts every slice at 25.73 mW
-and gives 215.42 mW in all (run 029).
+and gives 215.42 mW in all (run 031).
 
 Since release 2.0 each SRAM wrapper gates its macro's clock with the access
 of the same cycle, so a macro sees a clock edge only when it is read or
@@ -125,7 +125,7 @@ written, while the core reset is asserted, and in scan shift. Both clock pins
 of a register file are driven by one gated net. In ``shift`` every gate is
 open, so the macros take reads and writes from whatever the chains hold, and
 their contents are not kept across a scan test. The power table above is
-written by ``make signoff`` and holds run 029, while the access rates and
+written by ``make signoff`` and holds run 031, while the access rates and
 shares in the paragraphs between it and the sign-off figures are release
 1.0's (run 017).
 
@@ -142,7 +142,7 @@ and, at the engine, each slice draws the power of its own sign-off run at
 its supply pins.
 
 =======  ====  ========================  =====
-Level    Net   Liberty basis (run 029)   Limit
+Level    Net   Liberty basis (run 031)   Limit
 =======  ====  ========================  =====
 slice    VDD   0.299% (2.09 mV)          0.6%
 slice    VSS   0.295% (2.06 mV)          0.6%

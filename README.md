@@ -20,24 +20,18 @@ power and IR drop are taken over the steady full-load window, the SRAMs'
 setup and hold checks are derated, and the flow repairs hold from the reset
 pins through the test-mode bypass.
 
-`make signoff` from a clean clone of `7b3876b` (run 029,
-`runs/029-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
-SIGNOFF PASS (30 checks), with 24 of the 26 own checks passing. `flat-timing`
-failed (shift-mode hold -2.77 ps at `s_axil_arready` at FF, +18.84 ps in the
-sign-off) and `power-breakdown` stopped on the spare reset flops' open
-outputs. `489338e` and `46752dc` mend both. Run 030
-(`runs/030-engine-output-hold.rst`) laid the engine out again at `dafeeaa`
-beside run 029's slice: engine SIGNOFF PASS (30 checks) and flat timing
-passed, but its last five own steps (power runs, power table and breakdown,
-pictures, hand-off) did not run, so the current `main` has no whole run with
-every own check passing yet. Engine rows below name the run they come from.
+`make signoff` from a clean clone of `caafa92` (run 031,
+`runs/031-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
+SIGNOFF PASS (30 checks), and all 26 own checks passed. Its layouts are those
+of runs 029 (slice) and 030 (engine, with 80 ps more routed hold on the
+AXI4-Lite outputs), with equal base-layer fingerprints.
 `tb/pending` is empty, and the known weaknesses are listed in
 `doc/integration.rst`. Release 2.0's RTL is frozen at `e73687c` and signed off
 by run 026.
 
 The trial metal-only change of run 028 (`eco/revision`,
 `signoff/engine_revision.toml`) ran at `4d82c5d` on that commit's base
-layers. The layout of run 029 replaced them, and the trial has not been run
+layers. The layout of runs 029 to 031 replaced them, and the trial has not been run
 on it. Earlier releases and their figures are in
 [doc/releases.rst](doc/releases.rst). Releases 1.0 (`5e47f96`) and 1.1
 (`f9d92f6`) are rebuilt from their own commits with `make signoff`.
@@ -51,33 +45,33 @@ views or on an SRAM power estimate.
 
 | Target | Limit | `main` | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 029 |
-| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +21.2 ps, worst of every mode and corner | 030 |
-| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps, hold +5.87 ps; shift setup +4,897.83 ps, hold +5.87 ps (run 029: -2.77 ps at `s_axil_arready`) | 030 |
-| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 029 |
-| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 029 |
-| SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 029 |
-| Throughput | at most 512 cycles per block | 397.22 | 029 (bench) |
-| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest in the builder bench | 029 (bench); `doc/verification.rst` |
-| Sign-off power (`power_mw`) at full load, slice / engine | at most 29.3 / 243.0 mW | 25.73 / 215.42 mW | 029 |
-| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.654 / 79.02 mW | 029 |
-| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.69% / 27.64% | 029 |
-| SRAM enables in an idle slice | none | none (454 checks) | 029 |
-| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.299% / 0.924%, VSS 0.295% / 0.943% (est.) | 029 |
-| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 029 |
+| Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 031 |
+| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +21.2 ps, worst of every mode and corner | 031 |
+| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps (SS), hold +5.87 ps (FF); shift setup +4,897.83 ps, hold +5.87 ps | 031 |
+| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 031 |
+| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 031 |
+| SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 031 |
+| Throughput | at most 512 cycles per block | 397.22 | 031 (bench) |
+| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest in the builder bench | 031 (bench); `doc/verification.rst` |
+| Sign-off power (`power_mw`) at full load, slice / engine | at most 29.3 / 243.0 mW | 25.73 / 215.42 mW | 031 |
+| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.654 / 79.02 mW | 031 |
+| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.69% / 27.64% | 031 |
+| SRAM enables in an idle slice | none | none (454 checks) | 031 |
+| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.299% / 0.924%, VSS 0.295% / 0.943% (est.) | 031 |
+| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 031 |
 | Slice utilization at start | 54% | 54.09% at the floorplan that set the frozen outline | 017 |
 | Channels between slices | at most 10 um | 5.18 to 5.62 um in the frozen floorplan | 017 |
-| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,822 and 12,605 | 029 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.63% | 029 |
-| SLVT share | at most 25% | slice 4.19%, engine 2.94% | 029 |
-| Scan chains | 360 to 400 flops, within 10% | slice 30 x 384-385, engine 13 x 396-397, spare flops included | 029 |
-| DRC | no class beyond a stock block's | pass at both levels | 029 |
-| LVS | pass | pass at both levels | 029 |
-| Coverage | lines and branches at least 90% | pass at both levels | 029 |
-| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 029 |
-| CI | about 20 minutes | 1,051 s in a clean clone with an empty HOME, beside a sign-off run | CI dry run of `53aafd6` |
+| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,822 and 12,605 | 031 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.63% | 031 |
+| SLVT share | at most 25% | slice 4.19%, engine 2.92% | 031 |
+| Scan chains | 360 to 400 flops, within 10% | slice 30 x 384-385, engine 13 x 396-397, spare flops included | 031 |
+| DRC | no class beyond a stock block's | pass at both levels | 031 |
+| LVS | pass | pass at both levels | 031 |
+| Coverage | lines and branches at least 90% | pass at both levels | 031 |
+| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 031 |
+| CI | about 20 minutes | 779 s | CI of `caafa92` |
 
-Power at TT in mW for each workload (run 029, `doc/power_table.rst`) is
+Power at TT in mW for each workload (run 031, `doc/power_table.rst`) is
 given with the SRAMs on the specification's basis (1.5 mW per 256x64 SRAM and
 0.8 mW per 64x64 register file at one access a cycle, scaled by their
 measured enables) and on the kit's Liberty, which charges every SRAM clock
@@ -134,7 +128,7 @@ run --early` at both levels and checks the floorplan and scan targets
 `make signoff` takes both levels from a clean checkout to GDS, runs the whole
 sign-off at each and then the project's own checks, the power table, IR maps
 and hand-off. With `THREADS=14` it took 7,084 s for release 2.0 on a machine
-of its own (run 025), and 5,519 s for run 029.
+of its own (run 025), and 6,002 s for run 031.
 Other targets are `make bench`, `keep-errors-wrap`, `builder-bench`,
 `sram-edges`, `memory-gates`, `spare-distance`, `power-breakdown`, `model-check`, `synth-slice`,
 `synth-engine`, `place-engine` and `handoff`, which writes the views of both
