@@ -480,10 +480,17 @@ Known weaknesses
   hold checks alike, so every slack that
   ends at an SRAM pin is an estimate, as are all SRAM power and the IR drop
   that rests on it.
-* Mutants that the bench does not catch are written down in
-  :doc:`verification`: engine 4, 5, 94 and 101 and slice 18 and 96 as
-  equivalent, and engine 93 and 107 and slice 27 as timing changes within
-  every bound of the specification.
+* Mutants that the engine bench does not catch are written down in
+  :doc:`verification`. In run 031 they are engine 4, 5, 94 and 103 and slice
+  19 and 97, which are equivalent; engine 93 and 109 and slice 30, which
+  change timing alone within every bound of the specification; and slice 16
+  and 29, which ``make sram-edges`` catches.
+* A request that the master presents at the ``axil_clk`` edge at which the
+  port's own reset is applied completes its handshake there, and has no
+  effect and no response. Only a master that keeps its valids high while
+  ``axil_rst_n`` is low, or one that holds the pin low for fewer than the
+  three cycles that :doc:`interface` requires, can present one. This follows
+  from the port's RTL and has no test of its own.
 * DRC runs on windows drawn from the die (564 of 2,816 at the engine), and
   LVS traces metal and vias to the cells' pins, since the kit has no device
   deck.
