@@ -13,9 +13,8 @@ every run is in ``runs/``.
 Release 2.1
 -----------
 
-Release 2.1 has the function, outlines, pin order, floorplan and bumps of
-release 2.0, and a base from which a later fix can be made in the metal
-layers alone:
+Release 2.1 has the outlines, pin order, floorplan and bumps of release 2.0,
+and a base from which a later fix can be made in the metal layers alone:
 
 * islands of spare cells after global placement at both levels, each with
   two-input NAND and NOR gates, two inverters, a buffer, an AOI21, an OAI21,
@@ -30,29 +29,40 @@ layers alone:
   with its start, and a metal-only form of the layout ECO flow
   (``eco/revision``, ``scripts/README.rst``).
 
-The RTL changed only in ``rtl/enc_revision.v`` and the ``ID`` read of
-``rtl/enc_regs.v`` (``c347428``), and ``ID`` still reads ``0x454e4301``.
-Release 2.1 has no clean ``make signoff`` yet. The figures below come from
-the layouts of run 027 at ``f7de1e6`` and the partial sign-off runs on them;
-power, IR drop, DRC and LVS of the new base are open.
+The RTL of release 2.1 differs from that of release 2.0 in two changes. The
+low byte of ``ID`` is read from ``rtl/enc_revision.v`` in ``rtl/enc_regs.v``
+(``c347428``), and ``ID`` still reads ``0x454e4301``. The AXI4-Lite port takes
+a request only with its valids high at the ready edge, and answers SLVERR
+with zero data to one taken as the core reset is applied
+(``rtl/enc_axil_port.v``, ``64b23b9``; design review rows RS-1 and RS-2).
 
-==============================================  =====================  =====================
-Figure                                          Release 2.0 (run 026)  Release 2.1 (run 027)
-==============================================  =====================  =====================
-Spare cells, slice                                                     517, 55.5 um2
-Spare cells, engine                                                    665, 72.8 um2, 5 reset
-                                                                       flops
-Nearest spare of each kind, worst                                      15.6 / 15.5 um
-Utilization at start, slice, without / with                            54.37% / 54.56%
+``make signoff`` from a clean clone of ``caafa92`` (run 031,
+``runs/031-make-signoff.rst``) gave SIGNOFF PASS at the slice (29 checks) and
+the engine (30 checks), DRC and LVS included, and all 26 own checks passed.
+``signoff run --release`` has not been run on it, and neither has the trial
+metal-only change of run 028 on its base layers, so release 2.1 is not yet a
+release. The spare-cell and utilization figures below are those of the base's
+first layouts (run 027 at ``f7de1e6``); run 031's records do not count them.
+
+==============================================  =======================  =======================  =======================
+Figure                                          Release 2.0 (run 026)    2.1 base (run 027)       ``main`` (run 031)
+==============================================  =======================  =======================  =======================
+Spare cells, slice                                                       517, 55.5 um2
+Spare cells, engine                                                      665, 72.8 um2, 5 reset
+                                                                         flops
+Nearest spare of each kind, worst                                        15.6 / 15.5 um
+Utilization at start, slice, without / with                              54.37% / 54.56%
 spares
-Cell area, slice / engine                       8,106.9 / 3,677.2 um2  8,214.8 / 3,824.0 um2
-Setup, func SS, slice / engine                  +18.9 / +48.8 ps       +20.0 / +33.0 ps
-Hold, worst, slice / engine                     +1.1 / +5.1 ps         +9.5 / +13.2 ps
-Chains, slice / engine                          30 x 382-383 /         30 x 384-385 /
-                                                13 x 391-392           13 x 396-397
-Clock gating, slice / engine (spares apart)     99.97% / 94.65%        99.97% / 94.65%
-SLVT, slice / engine (spares apart)             5.02% / 2.56%          5.66% / 1.63%
-==============================================  =====================  =====================
+Cell area, slice / engine                       8,106.9 / 3,677.2 um2    8,214.8 / 3,824.0 um2    8,312.1 / 3,818.5 um2
+Setup, func SS, slice / engine                  +18.9 / +48.8 ps         +20.0 / +33.0 ps         +24.0 / +59.8 ps
+Hold, worst, slice / engine                     +1.1 / +5.1 ps           +9.5 / +13.2 ps          +5.9 / +21.2 ps
+Chains, slice / engine                          30 x 382-383 /           30 x 384-385 /           30 x 384-385 /
+                                                13 x 391-392             13 x 396-397             13 x 396-397
+Clock gating, slice / engine                    99.97% / 94.65%          99.97% / 94.65%          99.97% / 94.63%
+                                                                         (spares apart)
+SLVT, slice / engine                            5.02% / 2.56%            5.66% / 1.63%            4.19% / 2.92%
+                                                                         (spares apart)
+==============================================  =======================  =======================  =======================
 
 Release 2.0
 -----------
