@@ -130,8 +130,10 @@ Bench                              What it checks
                                    fields, credits, idle and SRAM enables
 ``tb/unit/enc_axil_unit_tb.sv``    AXI4-Lite port and registers, both resets alone,
                                    valids dropped with ``axil_rst_n`` while a ready is
-                                   high, and core reset pulses of one cycle and of less
-                                   than one swept across a request (``make axil-bench``)
+                                   high, core reset pulses of one cycle and of less
+                                   than one swept across a request, and the core reset
+                                   swept across a slice's build report
+                                   (``make axil-bench``)
 ``tb/unit/enc_engine_unit_tb.sv``  dispatch and merge with a behavioural slice
 =================================  ==========================================================
 
@@ -356,8 +358,14 @@ of less than one are swept across a read of ``ID``, a read of the hole at
 ``axil_clk``. Each request must get exactly one response, SLVERR only if it was
 taken before the reset ended, zero data with SLVERR, and OKAY for a write only
 if ``CTRL`` holds the written value afterwards. Pulses of two and four cycles
-are the control. The bench fails 35 of its 4,389 checks on the port of
-``ffe964b``.
+are the control. The bench fails 35 of its 6,572 checks on the port of
+``ffe964b``. A one-cycle build report from each slice in turn meets a core
+reset whose pin falls from three ``clk`` cycles before the report to six after
+it, and ``BUILD_MAX`` and the four coder counters must then read 0, while a
+report with no reset must show its length. With the core reset taken out of
+the first stage that reduces the reports into ``BUILD_MAX``, the bench fails 8
+checks, all where the reset first acts at the edge after the one that takes the
+report.
 
 Release 2.0
 -----------

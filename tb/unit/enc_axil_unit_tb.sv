@@ -777,6 +777,101 @@ module enc_axil_unit_tb;
     end
   endtask
 
+  // core reset around one slice report
+
+  localparam int REPORT_FIRST = -3;
+  localparam int REPORT_LAST = 6;
+
+  string coder_counters [4] = '{"FRAMES_RAW", "FRAMES_HUFFMAN", "FRAMES_RANS", "FRAMES_SINGLE"};
+
+  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] wanted,
+                                 input string where);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    begin
+      axil_read(address, data, resp);
+      expect_equal({name, " after ", where}, data, wanted);
+      expect_equal({name, " response after ", where}, {30'd0, resp}, {30'd0, OKAY});
+    end
+  endtask
+
+  // the report is driven after falling edge 0 of clk and taken by the next
+  // rising edge; the pin falls just after falling edge 'offset', so the reset
+  // first acts at rising edge offset + 3
+  task automatic report_around_core_reset(input int slice, input int offset, input bit reset,
+                                          input logic [1:0] kind, input logic [11:0] length);
+    int    cycle;
+    int    first;
+    int    last;
+    int    counter;
+    bit    applied;
+    string where;
+    begin
+      first = (reset && offset < 0) ? offset : 0;
+      last = reset ? offset + 6 : 8;
+      if (last < 1)
+        last = 1;
+      applied = 1'b0;
+      for (cycle = first; cycle <= last; cycle++) begin
+        @(negedge clk);
+        if (!core_rst_n)
+          applied = 1'b1;
+        if (cycle == 0) begin
+          coder_valid[slice] = 1'b1;
+          coder[2*slice +: 2] = kind;
+          build[12*slice +: 12] = length;
+        end
+        if (cycle == 1) begin
+          coder_valid = 8'd0;
+          coder = 16'd0;
+          build = 96'd0;
+        end
+        if (reset && cycle == offset) begin
+          #0.3;
+          rst_pin_n = 1'b0;
+        end
+        if (reset && cycle == offset + 6)
+          rst_pin_n = 1'b1;
+      end
+      wait (core_rst_n === 1'b1);
+      repeat (4) @(negedge clk);
+
+      if (reset) begin
+        where = $sformatf("a core reset at offset %0d from a report of slice %0d", offset, slice);
+        checks++;
+        if (!applied)
+          fail({"no core reset in ", where});
+      end else begin
+        where = $sformatf("a report of slice %0d without a core reset", slice);
+      end
+      expect_register("BUILD_MAX", 12'h040, reset ? 32'd0 : {20'd0, length}, where);
+      for (counter = 0; counter < 4; counter++)
+        expect_register(coder_counters[counter], 12'h030 + 12'(4*counter),
+                        (!reset && 2'(counter) == kind) ? 32'd1 : 32'd0, where);
+      expect_register("ID", 12'h000, 32'h454e4301, where);
+    end
+  endtask
+
+  task automatic test_core_reset_after_report();
+    int          slice;
+    int          offset;
+    logic [11:0] length;
+    begin
+      for (slice = 0; slice < 8; slice++) begin
+        for (offset = REPORT_FIRST; offset <= REPORT_LAST; offset++) begin
+          length = 12'(256*slice + 16*(offset - REPORT_FIRST) + 1);
+          report_around_core_reset(slice, offset, 1'b1, 2'(slice + offset), length);
+        end
+
+        // control without a reset
+        report_around_core_reset(slice, 0, 1'b0, 2'(slice), 12'(256*slice + 255));
+      end
+      expect_write(12'h010, 32'h0000_0001, 4'b1111, OKAY);
+      clear_expected();
+      $display("core reset around a slice report checked at offsets %0d to %0d", REPORT_FIRST, REPORT_LAST);
+    end
+  endtask
+
   task automatic test_axil_reset();
     logic [1:0]  resp;
     logic [31:0] data;
@@ -1216,6 +1311,7 @@ module enc_axil_unit_tb;
     test_write_and_read_together();
     test_counters();
     test_core_reset();
+    test_core_reset_after_report();
     test_axil_reset();
     test_both_resets();
     test_axil_reset_drop();
