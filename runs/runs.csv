@@ -64,3 +64,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,dafeeaa,engine,final,59.8,0,21.2,0,0,3818.5,engine laid out again with 80 ps more routed hold on the AXI4-Lite outputs (109 hold buffers); SIGNOFF PASS 30; flat timing 4 of 4 passed (shift FF hold +5.87 ps); power runs power table breakdown pictures and handoff not run
 031,caafa92,slice,final,24.0,0,5.9,0,0,8312.1,make signoff from a clean clone; SIGNOFF PASS 29; same layout as run 029; own checks 26 of 26
 031,caafa92,engine,final,59.8,0,21.2,0,0,3818.5,make signoff from a clean clone; SIGNOFF PASS 30; same layout as run 030; power_mw 215.42; IR 0.924% VDD 0.943% VSS; own checks 26 of 26
+032,312386c,slice,final,24.0,0,5.9,0,0,8312.1,make signoff; layouts built at 12a47b2 in the same clone; SIGNOFF PASS 29; own checks 26 of 26
+032,312386c,engine,final,59.8,0,21.2,0,0,3818.5,make signoff; layouts built at 12a47b2 in the same clone; SIGNOFF PASS 30; power_mw 215.42; IR 0.924% VDD 0.943% VSS; own checks 26 of 26; axil-bench 6584 checks

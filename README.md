@@ -20,9 +20,11 @@ power and IR drop are taken over the steady full-load window, the SRAMs'
 setup and hold checks are derated, and the flow repairs hold from the reset
 pins through the test-mode bypass.
 
-`make signoff` from a clean clone of `caafa92` (run 031,
-`runs/031-make-signoff.rst`) gave slice SIGNOFF PASS (29 checks) and engine
-SIGNOFF PASS (30 checks), and all 26 own checks passed. Its layouts are those
+`make signoff` of `312386c` (run 032, `runs/032-make-signoff.rst`), on
+layouts built at `12a47b2` from an empty build folder in the same clean clone,
+gave slice SIGNOFF PASS (29 checks) and engine SIGNOFF PASS (30 checks), and
+all 26 own checks passed, with every figure of run 031 (a clean clone of
+`caafa92`). Its layouts are those
 of runs 029 (slice) and 030 (engine, with 80 ps more routed hold on the
 AXI4-Lite outputs), with equal base-layer fingerprints.
 `tb/pending` is empty, and the known weaknesses are listed in
@@ -45,33 +47,33 @@ views or on an SRAM power estimate.
 
 | Target | Limit | `main` | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 031 |
-| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +21.2 ps, worst of every mode and corner | 031 |
-| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps (SS), hold +5.87 ps (FF); shift setup +4,897.83 ps, hold +5.87 ps | 031 |
-| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 031 |
-| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 031 |
-| SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 031 |
-| Throughput | at most 512 cycles per block | 397.22 | 031 (bench) |
-| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest in the builder bench | 031 (bench); `doc/verification.rst` |
-| Sign-off power (`power_mw`) at full load, slice / engine | at most 29.3 / 243.0 mW | 25.73 / 215.42 mW | 031 |
-| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.654 / 79.02 mW | 031 |
-| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.69% / 27.64% | 031 |
-| SRAM enables in an idle slice | none | none (454 checks) | 031 |
-| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.299% / 0.924%, VSS 0.295% / 0.943% (est.) | 031 |
-| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 031 |
+| Core clock, slice | 943 ps, no negative slack | setup +24.0 ps, hold +5.9 ps, worst of every mode and corner (est. at SRAM pins) | 032 |
+| Core clock, engine | 943 ps, no negative slack | setup +59.8 ps, hold +21.2 ps, worst of every mode and corner | 032 |
+| Flat timing across the hierarchy | no negative slack | func setup +20.23 ps (SS), hold +5.87 ps (FF); shift setup +4,897.83 ps, hold +5.87 ps | 032 |
+| `axil_clk` against `core_clk` | within 20 ps at the engine's registers | -5.5 / -5.2 ps at SS / FF | 032 |
+| Stream slew | 320 ps at cell pins, 288 ps own target | within 320 ps in the sign-off; 582 of 582 nets within 288 ps, worst 269.5 ps | 032 |
+| SRAM gate requests | no negative slack at SS | worst +63.6 ps, branch 65.6 ps | 032 |
+| Throughput | at most 512 cycles per block | 397.22 | 032 (bench) |
+| Code build | at most 2,000 cycles | 1,164 in the bench; 1,745 longest in the builder bench | 032 (bench); `doc/verification.rst` |
+| Sign-off power (`power_mw`) at full load, slice / engine | at most 29.3 / 243.0 mW | 25.73 / 215.42 mW | 032 |
+| Standard cells, slice (mean of eight) / engine | at most 8.9 / 80.4 mW | 8.654 / 79.02 mW | 032 |
+| Idle / two slices, standard cells | at most 15% / 38% of full load | 3.69% / 27.64% | 032 |
+| SRAM enables in an idle slice | none | none (454 checks) | 032 |
+| Static IR drop, slice / engine | 0.6% / 1.8% at full load | VDD 0.299% / 0.924%, VSS 0.295% / 0.943% (est.) | 032 |
+| Outline | frozen at RTL freeze | slice 28,575.9 um2, engine 274,259 um2, die-area goals pass | 032 |
 | Slice utilization at start | 54% | 54.09% at the floorplan that set the frozen outline | 017 |
 | Channels between slices | at most 10 um | 5.18 to 5.62 um in the frozen floorplan | 017 |
-| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,822 and 12,605 | 031 |
-| Clock gating | at least 92% of flops | slice 99.97%, engine 94.63% | 031 |
-| SLVT share | at most 25% | slice 4.19%, engine 2.92% | 031 |
-| Scan chains | 360 to 400 flops, within 10% | slice 30 x 384-385, engine 13 x 396-397, spare flops included | 031 |
-| DRC | no class beyond a stock block's | pass at both levels | 031 |
-| LVS | pass | pass at both levels | 031 |
-| Coverage | lines and branches at least 90% | pass at both levels | 031 |
-| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 031 |
-| CI | about 20 minutes | 779 s | CI of `caafa92` |
+| Cells (synthesis) | at most 54,000 per slice, 28,000 at the top | 42,822 and 12,605 | 032 |
+| Clock gating | at least 92% of flops | slice 99.97%, engine 94.63% | 032 |
+| SLVT share | at most 25% | slice 4.19%, engine 2.92% | 032 |
+| Scan chains | 360 to 400 flops, within 10% | slice 30 x 384-385, engine 13 x 396-397, spare flops included | 032 |
+| DRC | no class beyond a stock block's | pass at both levels | 032 |
+| LVS | pass | pass at both levels | 032 |
+| Coverage | lines and branches at least 90% | pass at both levels | 032 |
+| Mutants | at least 85%, control 70% | slice 26 of 30 (control 19 of 20), engine 28 of 30 (control 16 of 20) | 032 |
+| CI | about 20 minutes | 730 s, `.ci/run` with CI=true and an empty HOME in a clean clone | `312386c` |
 
-Power at TT in mW for each workload (run 031, `doc/power_table.rst`) is
+Power at TT in mW for each workload (run 032, `doc/power_table.rst`) is
 given with the SRAMs on the specification's basis (1.5 mW per 256x64 SRAM and
 0.8 mW per 64x64 register file at one access a cycle, scaled by their
 measured enables) and on the kit's Liberty, which charges every SRAM clock
