@@ -367,6 +367,15 @@ the first stage that reduces the reports into ``BUILD_MAX``, the bench fails 8
 checks, all where the reset first acts at the edge after the one that takes the
 report.
 
+That fault is caught at one offset alone, with two cycles of the window before
+it and seven after, so the catching offset stays inside for a synchronizer up
+to two stages longer or any shorter one. The sweep has one slice report at a
+time with ``slice_ready`` high, drops the pin 0.3 ns after a falling edge of
+``clk`` in every case, and applies the core reset alone. The engine bench
+never applies the core reset in the cycle after a report, and the sign-off's
+mutant draw runs the engine bench alone, so its mutant figures do not rest on
+this sweep.
+
 Release 2.0
 -----------
 
